@@ -24,31 +24,97 @@ define sao_run
 	@cat $(SAO_LOG_DIR)/$(1).time
 endef
 
-.PHONY: synth floorplan pdn place ci-flow check-floorplan-selftest check-gating check-gating-selftest check-flow-selftest
+.PHONY: synth floorplan pdn place cts grt route eco finish gds views flow FORCE
+.DELETE_ON_ERROR:
+
+SAO_STAMP_DIR := $(SAO_BUILD_DIR)/stamps
+SAO_FINAL     := $(SAO_BUILD_DIR)/final
+SAO_CORNERS   := flow/load_corners.tcl flow/settings.tcl flow/rc.tcl
 
 synth: $(SAO_NETLIST)
 floorplan: $(SAO_BUILD_DIR)/floorplan.odb
 pdn: $(SAO_BUILD_DIR)/pdn.odb
 place: $(SAO_BUILD_DIR)/placed.odb
+cts: $(SAO_BUILD_DIR)/cts.odb
+grt: $(SAO_BUILD_DIR)/grt.odb
+route: $(SAO_BUILD_DIR)/route.odb
+eco: $(SAO_BUILD_DIR)/eco.odb
+finish: $(SAO_FINAL)/$(RTL_TOP).odb
+gds: $(SAO_FINAL)/$(RTL_TOP).gds
+views: $(SAO_FINAL)/$(RTL_TOP)_slow.lib $(SAO_FINAL)/$(RTL_TOP)_fast.lib
+flow: gds views
 
-$(SAO_NETLIST): $(RTL_FILES) flow/synth.tcl flow/settings.tcl
+# Stage inputs by content
+# A stage runs again when the content of its scripts or of an earlier stage's inputs changes,
+# not their dates, so that a fresh checkout keeps the databases in the build folder.
+# $(1) stage, $(2) input files, $(3) earlier stage
+define sao_stamp
+$(SAO_STAMP_DIR)/$(1).sha: FORCE $(if $(3),$(SAO_STAMP_DIR)/$(3).sha)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) $(if $(3),$(SAO_STAMP_DIR)/$(3).sha) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call sao_stamp,synth,$(RTL_FILES) flow/synth.tcl flow/settings.tcl,))
+$(eval $(call sao_stamp,floorplan,flow/floorplan.tcl $(SAO_SETTINGS),synth))
+$(eval $(call sao_stamp,pdn,flow/pdn.tcl $(SAO_SETTINGS),floorplan))
+$(eval $(call sao_stamp,place_global,flow/place_global.tcl flow/rc.tcl $(SAO_SDC) $(SAO_SETTINGS),pdn))
+$(eval $(call sao_stamp,scan_stitch,flow/scan_stitch.tcl $(SAO_SETTINGS),place_global))
+$(eval $(call sao_stamp,place,flow/place.tcl flow/rc.tcl flow/layout_image.py $(SAO_SDC) $(SAO_SETTINGS),scan_stitch))
+$(eval $(call sao_stamp,cts,flow/cts.tcl $(SAO_CORNERS) $(SAO_SDC),place))
+$(eval $(call sao_stamp,grt,flow/global_route.tcl $(SAO_CORNERS) $(SAO_SDC),cts))
+$(eval $(call sao_stamp,route,flow/detail_route.tcl $(SAO_CORNERS) $(SAO_SDC),grt))
+$(eval $(call sao_stamp,eco,flow/eco.tcl $(SAO_CORNERS) $(SAO_SDC),route))
+$(eval $(call sao_stamp,finish,flow/finish.tcl $(SAO_CORNERS),eco))
+$(eval $(call sao_stamp,gds,flow/gds.py,finish))
+$(eval $(call sao_stamp,views,flow/views.tcl $(SAO_CORNERS) $(SAO_SDC),finish))
+
+$(SAO_NETLIST): $(SAO_STAMP_DIR)/synth.sha
 	@test -n "$(RTL_FILES)" || { echo "[sao] RTL_FILES is empty"; exit 1; }
 	$(call sao_run,synth,RTL_FILES="$(RTL_FILES)" $(YOSYS) -q -l $(SAO_LOG_DIR)/synth.yosys.log -c flow/synth.tcl)
 
-$(SAO_BUILD_DIR)/floorplan.odb: $(SAO_NETLIST) flow/floorplan.tcl $(SAO_SETTINGS)
+$(SAO_BUILD_DIR)/floorplan.odb: $(SAO_STAMP_DIR)/floorplan.sha | $(SAO_NETLIST)
 	$(call sao_run,floorplan,$(OPENROAD) -no_init -exit flow/floorplan.tcl)
 
-$(SAO_BUILD_DIR)/pdn.odb: $(SAO_BUILD_DIR)/floorplan.odb flow/pdn.tcl $(SAO_SETTINGS)
+$(SAO_BUILD_DIR)/pdn.odb: $(SAO_STAMP_DIR)/pdn.sha | $(SAO_BUILD_DIR)/floorplan.odb
 	$(call sao_run,pdn,$(OPENROAD) -no_init -exit flow/pdn.tcl)
 
-$(SAO_BUILD_DIR)/place_global.odb: $(SAO_BUILD_DIR)/pdn.odb flow/place_global.tcl flow/rc.tcl $(SAO_SDC) $(SAO_SETTINGS)
+$(SAO_BUILD_DIR)/place_global.odb: $(SAO_STAMP_DIR)/place_global.sha | $(SAO_BUILD_DIR)/pdn.odb
 	$(call sao_run,place_global,$(OPENROAD) -no_init -exit flow/place_global.tcl)
 
-$(SAO_BUILD_DIR)/scan.odb: $(SAO_BUILD_DIR)/place_global.odb flow/scan_stitch.tcl $(SAO_SETTINGS)
+$(SAO_BUILD_DIR)/scan.odb: $(SAO_STAMP_DIR)/scan_stitch.sha | $(SAO_BUILD_DIR)/place_global.odb
 	$(call sao_run,scan_stitch,$(OPENROAD) -no_init -exit flow/scan_stitch.tcl)
 
-$(SAO_BUILD_DIR)/placed.odb: $(SAO_BUILD_DIR)/scan.odb flow/place.tcl flow/rc.tcl flow/layout_image.py $(SAO_SDC) $(SAO_SETTINGS)
+$(SAO_BUILD_DIR)/placed.odb: $(SAO_STAMP_DIR)/place.sha | $(SAO_BUILD_DIR)/scan.odb
 	$(call sao_run,place,$(OPENROAD) -no_init -exit flow/place.tcl)
+
+$(SAO_BUILD_DIR)/cts.odb: $(SAO_STAMP_DIR)/cts.sha | $(SAO_BUILD_DIR)/placed.odb
+	$(call sao_run,cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
+
+$(SAO_BUILD_DIR)/grt.odb: $(SAO_STAMP_DIR)/grt.sha | $(SAO_BUILD_DIR)/cts.odb
+	$(call sao_run,grt,$(OPENROAD) -no_init -exit flow/global_route.tcl)
+
+$(SAO_BUILD_DIR)/route.odb: $(SAO_STAMP_DIR)/route.sha | $(SAO_BUILD_DIR)/grt.odb
+	$(call sao_run,route,$(OPENROAD) -no_init -exit flow/detail_route.tcl)
+
+$(SAO_BUILD_DIR)/eco.odb: $(SAO_STAMP_DIR)/eco.sha | $(SAO_BUILD_DIR)/route.odb
+	$(call sao_run,eco,$(OPENROAD) -no_init -exit flow/eco.tcl)
+
+$(SAO_FINAL)/$(RTL_TOP).odb: $(SAO_STAMP_DIR)/finish.sha | $(SAO_BUILD_DIR)/eco.odb
+	$(call sao_run,finish,$(OPENROAD) -no_init -exit flow/finish.tcl)
+
+SAO_GDS_LEFS  = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(foreach macro,128x64 64x64 32x46,$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_$(macro).lef)
+SAO_GDS_CELLS = $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(SAO_FINAL)/$(RTL_TOP).gds: $(SAO_STAMP_DIR)/gds.sha | $(SAO_FINAL)/$(RTL_TOP).odb
+	$(call sao_run,gds,klayout -zz -r flow/gds.py -rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  -rd "lefs=$(SAO_GDS_LEFS)" -rd "gds_files=$(SAO_GDS_CELLS)" -rd "black_boxes=fakeregfile_.*" \
+	  -rd def_file=$(SAO_FINAL)/$(RTL_TOP).def -rd top_name=$(RTL_TOP) -rd out_file=$@)
+
+$(SAO_FINAL)/$(RTL_TOP)_%.lib: $(SAO_STAMP_DIR)/views.sha | $(SAO_FINAL)/$(RTL_TOP).odb
+	$(call sao_run,views_$*,CORNER=$* $(OPENROAD) -no_init -exit flow/views.tcl)
 
 # CI: constraints in every mode, the power grid and the floorplan, through global placement
 ci-flow: $(SAO_BUILD_DIR)/scan.odb

@@ -1,0 +1,79 @@
+# Timing ECO on the routed sao_top: repair on extracted parasitics, then reroute the touched nets
+source [file join [file dirname [info script]] load_corners.tcl]
+read_db $build_dir/route.odb
+source $flow_dir/rc.tcl
+set ::clock_tree_built 1
+read_sdc $constraint_dir/sao_flow.sdc
+
+set_dont_use $dont_use_cells
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set block [ord::get_db_block]
+lassign [split $signal_layers -] bottom_layer top_layer
+
+# Extracted parasitics, one set for both corners
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+utl::teeFileBegin $report_dir/eco_before.rpt
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+utl::teeFileEnd
+
+# Cells as they stand, to find the nets that the repair touches
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+detailed_placement
+
+# Wires of every net on a new, resized or moved cell are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "nets rerouted by the ECO: [dict size $touched]"
+global_route -end_incremental
+
+if {[dict size $touched]} {
+  detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -or_seed 42 -verbose 1
+}
+check_antennas -report_file $report_dir/eco_antennas.rpt
+if {![design_is_routed]} {
+  error "nets left unrouted after the ECO"
+}
+write_db $build_dir/eco.odb
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+utl::teeFileBegin $report_dir/eco_after.rpt
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+report_design_area
+utl::teeFileEnd
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 1 > $report_dir/eco_setup_path.rpt
+report_checks -path_delay min -fields {slew capacitance fanout} -digits 1 > $report_dir/eco_hold_path.rpt

@@ -1,0 +1,26 @@
+# Libraries at the slow and fast corners, parasitics and threads, for the stages after placement
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+source $platform_dir/liberty_suppressions.tcl
+
+# Fast corner libraries (FF, 0.77 V, 0C)
+set fast_libs {}
+foreach flavour $vt_flavours {
+  lappend fast_libs \
+    $lib_dir/asap7sc7p5t_AO_${flavour}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${flavour}_FF_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${flavour}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${flavour}_FF_nldm_220123.lib
+}
+
+# The register files have one typical view, which serves both corners under their own derate.
+# CORNER in the environment loads that corner alone, for views that must not mix corners.
+set corner_libs [dict create slow $slow_libs fast $fast_libs]
+set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : {slow fast}}]
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat [dict get $corner_libs $corner] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
