@@ -43,6 +43,13 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
 
 include flow.mk
+include tests/metrics.mk
+include tests/power.mk
+
+# Full sign-off: the flow to GDS and views, the sign-off command, then the project's own scripts
+signoff: flow
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+	$(MAKE) scan-shift reset-xstate power metrics
 
 # Continuous integration: function checks, then the flow through global placement
 CI_CORES ?= 8
