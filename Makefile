@@ -45,6 +45,7 @@ coverage:
 include flow.mk
 include tests/metrics.mk
 include tests/power.mk
+include tests/netlist.mk
 
 # Full sign-off: the flow to GDS and views, the sign-off command, then the project's own scripts
 signoff: flow

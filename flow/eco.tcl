@@ -6,10 +6,10 @@ set ::clock_tree_built 1
 read_sdc $constraint_dir/sao_flow.sdc
 
 set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set report_dir $build_dir/reports
 file mkdir $report_dir
 set block [ord::get_db_block]
-lassign [split $signal_layers -] bottom_layer top_layer
 
 # Extracted parasitics, one set for both corners
 define_process_corner -ext_model_index 0 typical
@@ -32,7 +32,21 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+
+# Only new and resized cells move; every other cell keeps its routed place.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Wires of every net on a new, resized or moved cell are routed again.
 set touched {}
@@ -57,8 +71,7 @@ puts "nets rerouted by the ECO: [dict size $touched]"
 global_route -end_incremental
 
 if {[dict size $touched]} {
-  detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer -or_seed 42 -verbose 1
+  detailed_route -output_drc $report_dir/eco_drc.rpt -or_seed 42 -verbose 1
 }
 check_antennas -report_file $report_dir/eco_antennas.rpt
 if {![design_is_routed]} {

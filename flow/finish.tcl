@@ -22,3 +22,6 @@ write_abstract_lef -bloat_occupied_layers $final_dir/$design_top.lef
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final_dir/$design_top.spef
+if {![file exists $final_dir/$design_top.spef]} {
+  error "no parasitics written"
+}
