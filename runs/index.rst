@@ -7,9 +7,14 @@ Run             Commit     Stage reached       WNS ps   TNS ps    Hold  Overflow
 synth-n4        e180291    synthesis           -        -         -     -         -     -
 early-1         a640042    global placement    -        -         -     -         -     -
 run1            d550199    detailed placement  0        0         -     -         -     9,782
+run2            18c80be    GDS, sign-off       -4.4     -4.4      -8.3  0         0     10,950
+run3            01103a6    global route        -16      -81       +9.4  0         -     10,582
+run4            f0f3160    detailed route      -7.9     -17       +9.6  0         -     10,542
 ==============  =========  ==================  =======  ========  ====  ========  ====  ==========
 
-Hold, overflow and DRC have no figure yet because no run has reached the
-clock tree or routing. Records: ``synthesis.rst`` (synth-n4 and the
+run2 figures are the sign-off command's (extracted, SS setup, SS hold),
+DRC is the router's count; run3 and run4 figures are at global route with
+estimated parasitics. run4 carries the activity-gated RTL and was still in
+detailed routing when these records were written. Records: ``synthesis.rst`` (synth-n4 and the
 candidate count), ``early_constraints.rst`` (early-1),
-``placement.rst`` (run1), ``mutants.rst`` and ``gatesim.rst``.
+``placement.rst`` (run1), ``mutants.rst``, ``gatesim.rst`` and ``clock_tree.rst`` (run2, run3).

@@ -8,10 +8,15 @@ CCSAO candidates and their rate-distortion costs to the entropy coder. It is
 one flat ASAP7 macro (`sao_top`) on one 1.06 GHz clock, with three CCSAO
 candidates.
 
-![Placed layout, run1](runs/sao_placed.png)
+![Routed layout, run2](runs/sao_routed.png)
 
-The design is **not signed off**. It is placed at the target clock; the clock
-tree, routing, GDS and the full sign-off run are the next work.
+The design is **not signed off**. run2 (flow at 18c80be, RTL of 3179a8a) went
+through the clock tree, routing (0 router violations), finishing, GDS and
+views, and its full `signoff run` misses by a few picoseconds (below); the
+open items stand in `signoff/pending`. The activity-gated RTL and the flow
+fixes found on the way (scan chains by clock net, HB cells for hold, gated
+reset-over-enable registers, ECO on per-corner parasitics) are on branch
+`run4`, whose layout was still being routed.
 
 ## Targets and results
 
@@ -24,9 +29,11 @@ tree, routing, GDS and the full sign-off run are the next work.
 | SLVT share | at most 28% | 12.0% after placement | run1, d550199 |
 | Flops behind clock gates | at least 90% | 96.8% before the clock tree | run1, d550199 |
 | Static IR drop per rail | at most 3% | 1.39% (flow estimate at SS, SRAM estimates) | run1, d550199 |
-| Idle power | at most 15% of full load | not measured | |
-| Partial-load power | at most 45% of full load | not measured | |
-| Hold, routing, DRC, LVS | sign-off | not run | |
+| Idle power | at most 15% of full load | 12.9% (full-load SPEF incomplete, not accepted) | run2, 18c80be |
+| Partial-load power | at most 45% of full load | 55.4% (run1 RTL); 44.8% on the run4 synthesized netlist | run1; run4 |
+| Setup, hold (extracted, SS) | 0 | -4.4 ps setup on one path, -8.3 ps hold on two | run2, 18c80be |
+| Routing, LVS, equivalence | sign-off | router 0 violations; LVS, equiv, crossings pass | run2, 18c80be |
+| Outline for freeze (run4 RTL) | 3:2 at 56% | die 165.024 x 110.160 µm, 18,179 µm² (core 158.544 x 105.840 µm) | run4, f0f3160 |
 
 Function, checked by the machine's `signoff` command (`--only
 lock,design,bench,mutants` at d550199): the twelve testbench runs pass
