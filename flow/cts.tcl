@@ -175,7 +175,9 @@ write_db $build_dir/cts_tree.odb
 
 # Setup, then hold with a margin for the flat extraction at sign-off
 repair_timing -setup -repair_tns 100 -skip_last_gasp
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -31,7 +31,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -skip_last_gasp
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+set_dont_use [get_lib_cells $hold_cells]
 
 # Only new and resized cells move; every other cell keeps its routed place.
 set locked {}

@@ -25,7 +25,9 @@ global_route -end_incremental -congestion_report_file $report_dir/grt_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -skip_last_gasp
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+set_dont_use [get_lib_cells $hold_cells]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_timing.rpt

@@ -24,3 +24,8 @@ foreach corner $corners {
     read_liberty -corner $corner $lib
   }
 }
+
+# Delay cells for hold repair
+# The platform's dont-use list bars every *xp* cell, the HB delay cells too. Hold repair takes
+# them, since each gives two to four buffers' worth of delay in one cell.
+set hold_cells [lmap size {1 2 3 4} {string cat */HB${size}xp67_ASAP7_75t_$primary_tag}]

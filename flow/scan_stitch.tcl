@@ -50,17 +50,40 @@ while {[llength $pending]} {
 }
 puts "reset register first stages: [lmap inst $first_stages {plain_name $inst}]"
 
-# Flops in a serpentine order: strips 10 um wide, west to east, alternately up and down
+# Flops grouped by their clock net, groups and the flops inside each in a serpentine order
+# (strips 10 um wide, west to east, alternately up and down). A hop between two branches of the
+# clock tree sees their skew as hold time and costs delay cells, so grouping by the net at CLK,
+# which the tree builder clusters locally, keeps nearly every hop inside one branch.
 set strip [expr {10 * [$block getDbUnitsPerMicron]}]
-set keyed {}
+proc serpentine_key {x y} {
+  set column [expr {int($x) / $::strip}]
+  return [list $column [expr {$column % 2 ? -int($y) : int($y)}]]
+}
+proc serpentine_sort {keyed} {
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+set groups {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  lassign [$inst getLocation] x y
-  set column [expr {$x / $strip}]
-  set along [expr {$column % 2 ? -$y : $y}]
-  lappend keyed [list $column $along $inst]
+  dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
 }
-set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+set keyed_groups {}
+dict for {clock members} $groups {
+  set keyed {}
+  set sum_x 0
+  set sum_y 0
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    lappend keyed [concat [serpentine_key $x $y] [list $inst]]
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $members]
+  lappend keyed_groups [concat [serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+    [list [serpentine_sort $keyed]]]
+}
+set flops [concat {*}[serpentine_sort $keyed_groups]]
+puts "clock nets at scan flops: [dict size $groups]"
 set total [llength $flops]
 puts "scan flops: $total in $chain_count chains"
 
