@@ -161,13 +161,25 @@ once the sink is ready, however long the block has been idle. Fine gates
 come from the register enables in synthesis. The SRAM clock pins are taken
 off the tree during clock tree synthesis and hung on the register tree with
 their bank's pipeline flops, so a bank's SRAM and its U0 to U2 registers see
-nearly the same clock.
+nearly the same clock. Each macro joins the leaf of its own clock net (its
+coarse gate's output, or ``clk`` for the line buffers) that clocks most of
+its bank's registers among the leaves whose buffer lies within 30 µm of the
+pin, or else the nearest leaf.
+
+The tree is one tree from the ``clk`` pin, BUFx12f at the root and BUFx4f
+to BUFx12f below, estimated on M5 wires while it is built. The tree builder
+balances the branches behind two levels of gates with delay buffers near the
+root, so the insertion delay is about 500 ps at SS. Setup and hold are then
+repaired at the slow and fast corners together, hold with a 10 ps margin and
+the HB delay cells.
 
 Operand isolation holds the inputs of disabled CCSAO classifiers, idle bank
 adders and the idle decision datapath.
 
 Scan uses mux-D flops (SDFH, QN output only) in eight chains balanced to one
-flop. The chains are stitched after global placement in placement order. The
+flop. The chains are stitched after global placement in placement order,
+with the flops of one clock net kept together, because a hop between two
+branches of the tree sees their skew as hold time. The
 scan ports are in the RTL with ``scan_out`` tied low and are listed as
 inserted in the sign-off configuration.
 
