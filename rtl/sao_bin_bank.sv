@@ -71,6 +71,7 @@ module sao_bin_bank #(
   logic [COUNT_WIDTH-1:0]   u3_count;
 
   logic                     request_valid;
+  logic                     access_only;
   logic                     u1_write;
   logic                     u2_write;
   logic                     hit_u1;
@@ -95,6 +96,7 @@ module sao_bin_bank #(
 
   // U0 control
   assign request_valid = update_valid | access_valid;
+  assign access_only = access_valid & ~update_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -105,17 +107,18 @@ module sao_bin_bank #(
     end else begin
       u0_valid <= request_valid;
       u0_update <= update_valid;
-      u0_clear <= access_valid & access_clear & ~update_valid;
-      u0_access <= access_valid & ~update_valid;
+      u0_clear <= access_only & access_clear;
+      u0_access <= access_only;
     end
   end
 
   // U0 operands, held while idle
-  // An access adds nothing, so that U2 receives the entry's old value for read_sum.
+  // An access adds nothing, so that U2 receives the entry's old value for read_sum. The operand
+  // selects follow the access, so the register inputs stay on the held update operands between updates.
   always_ff @(posedge clk) begin
     if (request_valid) begin
-      u0_address <= update_valid ? update_address : access_address;
-      u0_error <= update_valid ? update_error : 11'd0;
+      u0_address <= access_only ? access_address : update_address;
+      u0_error <= access_only ? 11'd0 : update_error;
     end
   end
 

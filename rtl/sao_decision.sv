@@ -22,6 +22,12 @@ module sao_decision #(
   input  logic [15:0]                  active_lambda,
   output logic                         decision_done,
 
+  // Stream activity, each term one cycle ahead of the unit edges it needs
+  input  logic                         classifier_active,
+  input  logic                         edge_stats_active,
+  input  logic                         band_luma_active,
+  input  logic                         band_chroma_active,
+
   // Coarse clock-gate enables, registered
   output logic                         gate_classifier,
   output logic                         gate_edge_stats,
@@ -284,9 +290,11 @@ module sao_decision #(
   assign decision_done = clear_done | record_presented;
 
   // Clock-gate enables
-  // Every gate is open in reset and in the clears, and a unit's gate is open while it is enabled and
-  // a CTU or its decision is in progress. The enables are registered from the next state, so a gate
-  // opens in the first cycle of the state that needs it.
+  // Every gate is open in reset and in the clears, and an enabled unit's gate is open while its
+  // decision is in progress. While a CTU streams in, the classifier, edge statistics and band banks
+  // only get the edges at which one of their stages holds a beat, or at which a stage's valid bit
+  // must clear. The lanes stay open for the whole CTU. The enables are registered from the next
+  // state and from the stream activity, so a gate opens in the first cycle that needs it.
   assign active_next = state_next != STATE_IDLE;
   assign clear_next = (state_next == STATE_RESET) | (state_next == STATE_CLEAR)
                     | (state_next == STATE_PASS2);
@@ -301,10 +309,10 @@ module sao_decision #(
       gate_datapath <= 1'b1;
       gate_lane <= '1;
     end else begin
-      gate_classifier <= clear_next | ((luma_enable | chroma_enable) & busy_next);
-      gate_edge_stats <= clear_next | ((luma_enable | chroma_enable) & busy_next);
-      gate_band_luma <= clear_next | (luma_enable & busy_next);
-      gate_band_chroma <= clear_next | (chroma_enable & busy_next);
+      gate_classifier <= clear_next | ((luma_enable | chroma_enable) & (active_next | classifier_active));
+      gate_edge_stats <= clear_next | ((luma_enable | chroma_enable) & (active_next | edge_stats_active));
+      gate_band_luma <= clear_next | (luma_enable & (active_next | band_luma_active));
+      gate_band_chroma <= clear_next | (chroma_enable & (active_next | band_chroma_active));
       gate_datapath <= active_next;
       gate_lane <= {CANDIDATES{clear_next}} | (candidate_enable & {CANDIDATES{busy_next}});
     end

@@ -41,14 +41,18 @@ module sao_edge_stats (
   logic [22:0] chroma_sum [32];
   logic [12:0] chroma_count [32];
 
-  // Select register
-  // Events are registered as one-hot selects with the valid folded in, so the accumulate loop is an
-  // AND-OR select and an adder, and the entry enables come straight from flops. Every adder has its own
-  // copy of the error, held while its direction is idle. Events land two edges after they are
-  // presented, and a clear drops the events of its own and the previous cycle.
-  logic [3:0]  luma_event [2][4];
+  // Select registers
+  // An event is registered as a one-hot select of its class and a write flag of its direction, so the
+  // accumulate loop is an AND-OR select and an adder, and each entry enable is one gate after flops.
+  // The select holds its class while the direction is idle, so the select and the adder only switch
+  // when an event or a read arrives. Every adder also has its own copy of the error. Events land two
+  // edges after they are presented, and a clear drops the events of its own and the previous cycle.
+  // A read loads the selects and no write flag.
+  logic [3:0]  luma_select [2][4];
+  logic        luma_write [2][4];
   logic [10:0] luma_error [2][4];
-  logic [7:0]  chroma_event [4];
+  logic [7:0]  chroma_select [4];
+  logic        chroma_write [4];
   logic [10:0] chroma_error [4];
   logic        reading;
   logic        read_luma;
@@ -76,16 +80,21 @@ module sao_edge_stats (
         end
       end
 
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          luma_write[lane][direction] <= 1'b0;
+        end else begin
+          luma_write[lane][direction] <= luma_edge_valid[lane][direction] && !read_valid_in && !clear;
+        end
+      end
+
       for (genvar entry = 0; entry < 4; entry++) begin : g_category
         always_ff @(posedge clk) begin
-          if (reset) begin
-            luma_event[lane][direction][entry] <= 1'b0;
-          end else if (read_valid_in) begin
-            luma_event[lane][direction][entry] <= read_direction[direction] && read_luma
-                                                  && read_index[1:0] == entry;
-          end else begin
-            luma_event[lane][direction][entry] <= luma_edge_valid[lane][direction] && !clear
-                                                  && luma_edge_category[lane][direction] == entry;
+          if (read_valid_in) begin
+            luma_select[lane][direction][entry] <= read_direction[direction] && read_luma
+                                                   && read_index[1:0] == entry;
+          end else if (luma_edge_valid[lane][direction]) begin
+            luma_select[lane][direction][entry] <= luma_edge_category[lane][direction] == entry;
           end
         end
       end
@@ -99,16 +108,21 @@ module sao_edge_stats (
       end
     end
 
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        chroma_write[direction] <= 1'b0;
+      end else begin
+        chroma_write[direction] <= chroma_edge_valid[direction] && !read_valid_in && !clear;
+      end
+    end
+
     for (genvar entry = 0; entry < 8; entry++) begin : g_entry
       always_ff @(posedge clk) begin
-        if (reset) begin
-          chroma_event[direction][entry] <= 1'b0;
-        end else if (read_valid_in) begin
-          chroma_event[direction][entry] <= read_direction[direction] && !read_luma
-                                            && {read_index[5], read_index[1:0]} == entry;
-        end else begin
-          chroma_event[direction][entry] <= chroma_edge_valid[direction] && !clear
-              && {chroma_edge_component, chroma_edge_category[direction]} == entry;
+        if (read_valid_in) begin
+          chroma_select[direction][entry] <= read_direction[direction] && !read_luma
+                                             && {read_index[5], read_index[1:0]} == entry;
+        end else if (chroma_edge_valid[direction]) begin
+          chroma_select[direction][entry] <= {chroma_edge_component, chroma_edge_category[direction]} == entry;
         end
       end
     end
@@ -132,14 +146,14 @@ module sao_edge_stats (
       logic [23:0] load_sum;
       logic [13:0] load_count;
 
-      assign old_sum = ({24{luma_event[lane][direction][0]}} & luma_sum[BASE])
-                     | ({24{luma_event[lane][direction][1]}} & luma_sum[BASE+1])
-                     | ({24{luma_event[lane][direction][2]}} & luma_sum[BASE+2])
-                     | ({24{luma_event[lane][direction][3]}} & luma_sum[BASE+3]);
-      assign old_count = ({14{luma_event[lane][direction][0]}} & luma_count[BASE])
-                       | ({14{luma_event[lane][direction][1]}} & luma_count[BASE+1])
-                       | ({14{luma_event[lane][direction][2]}} & luma_count[BASE+2])
-                       | ({14{luma_event[lane][direction][3]}} & luma_count[BASE+3]);
+      assign old_sum = ({24{luma_select[lane][direction][0]}} & luma_sum[BASE])
+                     | ({24{luma_select[lane][direction][1]}} & luma_sum[BASE+1])
+                     | ({24{luma_select[lane][direction][2]}} & luma_sum[BASE+2])
+                     | ({24{luma_select[lane][direction][3]}} & luma_sum[BASE+3]);
+      assign old_count = ({14{luma_select[lane][direction][0]}} & luma_count[BASE])
+                       | ({14{luma_select[lane][direction][1]}} & luma_count[BASE+1])
+                       | ({14{luma_select[lane][direction][2]}} & luma_count[BASE+2])
+                       | ({14{luma_select[lane][direction][3]}} & luma_count[BASE+3]);
 
       sao_sparse_adder #(.WIDTH(24)) u_sum_adder (
         .a        (old_sum),
@@ -156,7 +170,7 @@ module sao_edge_stats (
 
       for (genvar entry = 0; entry < 4; entry++) begin : g_category
         always_ff @(posedge clk) begin
-          if (clear || (luma_event[lane][direction][entry] && !reading)) begin
+          if (clear || (luma_write[lane][direction] && luma_select[lane][direction][entry])) begin
             luma_sum[BASE+entry] <= load_sum;
             luma_count[BASE+entry] <= load_count;
           end
@@ -182,9 +196,9 @@ module sao_edge_stats (
     for (genvar entry = 0; entry < 8; entry++) begin : g_select
       localparam int INDEX = (entry / 4) * 16 + direction * 4 + entry % 4;
       assign sum_terms[entry+1] = sum_terms[entry]
-          | ({23{chroma_event[direction][entry]}} & chroma_sum[INDEX]);
+          | ({23{chroma_select[direction][entry]}} & chroma_sum[INDEX]);
       assign count_terms[entry+1] = count_terms[entry]
-          | ({13{chroma_event[direction][entry]}} & chroma_count[INDEX]);
+          | ({13{chroma_select[direction][entry]}} & chroma_count[INDEX]);
     end
     assign old_sum = sum_terms[8];
     assign old_count = count_terms[8];
@@ -205,7 +219,7 @@ module sao_edge_stats (
     for (genvar entry = 0; entry < 8; entry++) begin : g_entry
       localparam int INDEX = (entry / 4) * 16 + direction * 4 + entry % 4;
       always_ff @(posedge clk) begin
-        if (clear || (chroma_event[direction][entry] && !reading)) begin
+        if (clear || (chroma_write[direction] && chroma_select[direction][entry])) begin
           chroma_sum[INDEX] <= load_sum;
           chroma_count[INDEX] <= load_count;
         end
@@ -215,7 +229,8 @@ module sao_edge_stats (
 
   // Read operands
   // Only the read direction has a select bit set, so an OR across the directions picks the class.
-  // A chroma class leaves the second operand at zero.
+  // A chroma class leaves the second operand at zero. Outside a read the operands are held at zero,
+  // because the held selects of every direction would otherwise switch the read adders on each event.
   logic [23:0] lane0_sum;
   logic [23:0] lane1_sum;
   logic [22:0] chroma_class_sum;
@@ -242,10 +257,10 @@ module sao_edge_stats (
   assign chroma_class_count = chroma_selected_count[0] | chroma_selected_count[1]
                             | chroma_selected_count[2] | chroma_selected_count[3];
 
-  assign first_sum = {lane0_sum[23], lane0_sum} | {{2{chroma_class_sum[22]}}, chroma_class_sum};
-  assign first_count = {1'b0, lane0_count} | {2'b00, chroma_class_count};
-  assign second_sum = {lane1_sum[23], lane1_sum};
-  assign second_count = {1'b0, lane1_count};
+  assign first_sum = ({lane0_sum[23], lane0_sum} | {{2{chroma_class_sum[22]}}, chroma_class_sum}) & {25{reading}};
+  assign first_count = ({1'b0, lane0_count} | {2'b00, chroma_class_count}) & {15{reading}};
+  assign second_sum = {lane1_sum[23], lane1_sum} & {25{reading}};
+  assign second_count = {1'b0, lane1_count} & {15{reading}};
 
   sao_prefix_adder #(.WIDTH(25)) u_read_sum_adder (
     .a        (first_sum),

@@ -59,7 +59,10 @@ module sao_ingest #(
   output logic [9:0]                         ccsao_chroma,
   output logic [10:0]                        ccsao_error,
   output logic [9:0]                         ccsao_luma,
-  output logic [3:0][1:0][9:0]               ccsao_neighbour
+  output logic [3:0][1:0][9:0]               ccsao_neighbour,
+
+  // Column stage or flush step in progress, for the coarse clock gates
+  output logic                               column_active
 );
 
   localparam int N = CCSAO_CANDIDATES;
@@ -121,6 +124,12 @@ module sao_ingest #(
   logic                     enable_write;
   logic                     lambda_write;
   logic [N-1:0]             candidate_write;
+  logic                     size_load;
+  logic                     enable_load;
+  logic                     lambda_load;
+  logic [N-1:0]             candidate_load;
+  logic                     active_load;
+  logic                     position_load;
   logic [7:0]               pending_width;
   logic [7:0]               pending_height;
   logic [ENABLE_WIDTH-1:0]  pending_enable;
@@ -195,6 +204,7 @@ module sao_ingest #(
   logic                     chroma_centre;
 
   // CCSAO issue
+  logic                     ccsao_on;
   logic                     cb_issue;
   logic                     cb_left;
   logic                     cb_right;
@@ -283,15 +293,17 @@ module sao_ingest #(
   end
 
   // Position counters
+  // Reset and load share one enable here and in the configuration registers below, so that these
+  // registers are placed behind a clock gate. Synthesis maps a reset with a separate enable to a flop
+  // with a feedback mux on the free clock.
+  assign position_load = reset | ctu_last | sample_process;
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      column <= 7'd0;
-      row_pass <= 6'd0;
-    end else if (ctu_last) begin
-      column <= 7'd0;
-      row_pass <= 6'd0;
-    end else if (sample_process) begin
-      if (column_at_end) begin
+    if (position_load) begin
+      if (reset || ctu_last) begin
+        column <= 7'd0;
+        row_pass <= 6'd0;
+      end else if (column_at_end) begin
         column <= 7'd0;
         row_pass <= row_pass + 6'd1;
       end else begin
@@ -362,38 +374,34 @@ module sao_ingest #(
   end
 
   // Pending registers
+  assign size_load = reset | (size_write & size_legal);
+  assign enable_load = reset | enable_write;
+  assign lambda_load = reset | lambda_write;
+  assign candidate_load = {N{reset}} | (candidate_write & {N{candidate_legal}});
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      pending_width <= 8'd128;
-      pending_height <= 8'd128;
-    end else if (size_write && size_legal) begin
-      pending_width <= config_value[7:0];
-      pending_height <= config_value[15:8];
+    if (size_load) begin
+      pending_width <= reset ? 8'd128 : config_value[7:0];
+      pending_height <= reset ? 8'd128 : config_value[15:8];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      pending_enable <= ENABLE_WIDTH'(3);
-    end else if (enable_write) begin
-      pending_enable <= config_value[ENABLE_WIDTH-1:0];
+    if (enable_load) begin
+      pending_enable <= reset ? ENABLE_WIDTH'(3) : config_value[ENABLE_WIDTH-1:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      pending_lambda <= 16'd0;
-    end else if (lambda_write) begin
-      pending_lambda <= config_value[15:0];
+    if (lambda_load) begin
+      pending_lambda <= reset ? 16'd0 : config_value[15:0];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < N; k++) begin
-      if (reset) begin
-        pending_candidate[k] <= 16'd0;
-      end else if (candidate_write[k] && candidate_legal) begin
-        pending_candidate[k] <= config_value[15:0];
+      if (candidate_load[k]) begin
+        pending_candidate[k] <= reset ? 16'd0 : config_value[15:0];
       end
     end
   end
@@ -429,29 +437,27 @@ module sao_ingest #(
   end
 
   // Active registers, sequence number and flags
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      active_width <= 8'd128;
-      active_height <= 8'd128;
-      active_enable <= 8'd3;
-      active_lambda <= 16'd0;
-      active_candidate <= '0;
-    end else if (ctu_first) begin
-      active_width <= pending_width;
-      active_height <= pending_height;
-      active_enable <= 8'(pending_enable);
-      active_lambda <= pending_lambda;
-      active_candidate <= pending_candidate;
-    end
-  end
+  assign active_load = reset | ctu_first;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      sequence_next <= 16'd0;
-      ctu_sequence <= 16'd0;
-    end else if (ctu_first) begin
-      sequence_next <= sequence_next + 16'd1;
-      ctu_sequence <= sequence_next;
+    if (active_load) begin
+      if (reset) begin
+        active_width <= 8'd128;
+        active_height <= 8'd128;
+        active_enable <= 8'd3;
+        active_lambda <= 16'd0;
+        active_candidate <= '0;
+        sequence_next <= 16'd0;
+        ctu_sequence <= 16'd0;
+      end else begin
+        active_width <= pending_width;
+        active_height <= pending_height;
+        active_enable <= 8'(pending_enable);
+        active_lambda <= pending_lambda;
+        active_candidate <= pending_candidate;
+        sequence_next <= sequence_next + 16'd1;
+        ctu_sequence <= sequence_next;
+      end
     end
   end
 
@@ -549,6 +555,7 @@ module sao_ingest #(
 
   assign luma_shift = column_valid | flush_first;
   assign chroma_shift = column_valid | flush_first | flush_second;
+  assign column_active = column_valid | flush_first | flush_second;
 
   // Luma window
   // A flush step shifts the window without new data, and the flags mark the empty column.
@@ -705,13 +712,16 @@ module sao_ingest #(
   // CCSAO issue
   // Cb of chroma column x' goes out once luma column 2x'+1 has arrived, which is the Cr beat, and Cr
   // follows in the next cycle with the same luma. When the CTU ends on a Cb beat, the first flush step
-  // sends that Cb with the right-hand luma column missing.
+  // sends that Cb with the right-hand luma column missing. With every candidate off nothing is sent,
+  // so the broadcast registers hold.
+  assign ccsao_on = |active_enable[2 +: N];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       cb_issue <= 1'b0;
       cr_follow <= 1'b0;
     end else begin
-      cb_issue <= (column_valid & column_odd) | (flush_first & right_valid & ~right_odd);
+      cb_issue <= ccsao_on & ((column_valid & column_odd) | (flush_first & right_valid & ~right_odd));
       cr_follow <= column_valid & column_odd;
     end
   end

@@ -117,6 +117,16 @@ module sao_top #(
   logic                       band_chroma_clk;
   logic                       decision_clk;
 
+  // Stream activity for the coarse gates
+  logic                       column_active;
+  logic                       luma0_busy;
+  logic                       luma1_busy;
+  logic                       chroma_busy;
+  logic                       classifier_active;
+  logic                       edge_stats_active;
+  logic                       band_luma_active;
+  logic                       band_chroma_active;
+
   // Statistics access
   logic                       luma_access_valid;
   logic [4:0]                 luma_access_address;
@@ -229,8 +239,18 @@ module sao_top #(
     .ccsao_chroma              (ccsao_chroma),
     .ccsao_error               (ccsao_error),
     .ccsao_luma                (ccsao_luma),
-    .ccsao_neighbour           (ccsao_neighbour)
+    .ccsao_neighbour           (ccsao_neighbour),
+    .column_active             (column_active)
   );
+
+  // Stream activity
+  // Each term is set in the cycle before the unit's next edge that moves or clears a beat.
+  assign classifier_active = column_active | band_luma_valid | band_chroma_valid
+                           | (|edge_luma_count) | (|edge_chroma_count);
+  assign edge_stats_active = (|edge_luma_count) | (|edge_chroma_count)
+                           | (|luma_edge_valid) | (|chroma_edge_valid);
+  assign band_luma_active = band_luma_valid | (|luma_band_valid) | luma0_busy | luma1_busy;
+  assign band_chroma_active = band_chroma_valid | chroma_band_valid | chroma_busy;
 
   // SAO classifier
   sao_clock_gate u_cg_classifier (
@@ -303,7 +323,7 @@ module sao_top #(
   );
 
   // Band banks
-  // The decision times its reads itself, so the banks' read_valid and busy are left open.
+  // The decision times its reads itself, so the banks' read_valid is left open.
   sao_clock_gate u_cg_band_luma (
     .clk         (clk),
     .enable      (gate_band_luma),
@@ -328,7 +348,7 @@ module sao_top #(
     .read_valid     (),
     .read_sum       (luma0_read_sum),
     .read_count     (luma0_read_count),
-    .busy           ()
+    .busy           (luma0_busy)
   );
 
   sao_bin_bank #(
@@ -348,7 +368,7 @@ module sao_top #(
     .read_valid     (),
     .read_sum       (luma1_read_sum),
     .read_count     (luma1_read_count),
-    .busy           ()
+    .busy           (luma1_busy)
   );
 
   sao_clock_gate u_cg_band_chroma (
@@ -375,7 +395,7 @@ module sao_top #(
     .read_valid     (),
     .read_sum       (chroma_read_sum),
     .read_count     (chroma_read_count),
-    .busy           ()
+    .busy           (chroma_busy)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -430,6 +450,10 @@ module sao_top #(
     .candidate_enable      (active_enable[2 +: N]),
     .active_lambda         (active_lambda),
     .decision_done         (decision_done),
+    .classifier_active     (classifier_active),
+    .edge_stats_active     (edge_stats_active),
+    .band_luma_active      (band_luma_active),
+    .band_chroma_active    (band_chroma_active),
     .gate_classifier       (gate_classifier),
     .gate_edge_stats       (gate_edge_stats),
     .gate_band_luma        (gate_band_luma),
