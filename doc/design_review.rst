@@ -49,8 +49,9 @@ stay open.
        gate during the post-reset clear, so its first CTU adds to power-up
        contents.
      - serious
-     - Coarse gate enable is the unit enable or any clear or the registered
-       reset. The post-reset clear covers every bank and edge register.
+     - Coarse gate enable is any clear or the registered reset, or else the
+       unit enable while the unit has work. The post-reset clear covers every
+       bank and edge register.
      - Gate-level runs from random starts (sign-off gate simulation);
        ``test=config`` enables each unit and candidate for the first time
        in the first CTU after a reset.

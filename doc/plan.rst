@@ -152,19 +152,31 @@ SRAM contents are unknown after power-up) and by pass 2 of every decision.
 
 Clock gating has two levels. Coarse gates (the ``sao_clock_gate`` wrapper
 around the ICG cell, test enable from ``scan_en``) sit on each unit and each
-candidate lane. Their enable is the unit's enable while a CTU or its decision
-is in progress, or any clear, or the registered reset, so a bank that is
-disabled at reset is still cleared, and synchronous reset reaches every flop.
+candidate lane. Their enable is a register that is set for any clear or the
+registered reset, so a bank that is disabled at reset is still cleared and
+synchronous reset reaches every flop. Otherwise it is the unit's enable
+while its decision is in progress, and a lane's enable for the whole CTU.
+While a CTU streams in, the classifier, edge statistics and band banks are
+clocked only at edges where one of their stages holds a beat or a valid bit
+must clear, as seen one cycle ahead in the valid bits upstream. Note that
+with the input valid in every other cycle each of these units has a beat in
+some stage on every cycle, so their gates close only in longer gaps.
+
 The input register, the configuration registers and the record and output
 buffers are on fine gates only, because a stalled record must be delivered
 once the sink is ready, however long the block has been idle. Fine gates
-come from the register enables in synthesis. The SRAM clock pins are taken
-off the tree during clock tree synthesis and hung on the register tree with
-their bank's pipeline flops, so a bank's SRAM and its U0 to U2 registers see
-nearly the same clock.
+come from the register enables in synthesis. In the ingest, registers with
+both a synchronous reset and an enable are written with one load signal
+(reset or write), because synthesis otherwise maps them to flops with a
+feedback mux on the free clock. The SRAM clock pins are taken off the tree
+during clock tree synthesis and hung on the register tree with their bank's
+pipeline flops, so a bank's SRAM and its U0 to U2 registers see nearly the
+same clock.
 
 Operand isolation holds the inputs of disabled CCSAO classifiers, idle bank
-adders and the idle decision datapath.
+adders and the idle decision datapath. The edge statistics keep each
+direction's class select between events, and zero the read adder inputs
+outside a read. With every candidate off the CCSAO broadcast registers hold.
 
 Scan uses mux-D flops (SDFH, QN output only) in eight chains balanced to one
 flop. The chains are stitched after global placement in placement order. The
