@@ -51,11 +51,11 @@ flow: gds views
 define sao_stamp
 $(SAO_STAMP_DIR)/$(1).sha: FORCE $(if $(3),$(SAO_STAMP_DIR)/$(3).sha)
 	@mkdir -p $$(@D)
-	@sha256sum $(2) $(if $(3),$(SAO_STAMP_DIR)/$(3).sha) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; sha256sum $(2) $(if $(3),$(SAO_STAMP_DIR)/$(3).sha) | sha256sum > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
-$(eval $(call sao_stamp,synth,$(RTL_FILES) flow/synth.tcl flow/settings.tcl,))
+$(eval $(call sao_stamp,synth,$(RTL_FILES) flow/synth.tcl flow/reset_enable_flops.v flow/settings.tcl,))
 $(eval $(call sao_stamp,floorplan,flow/floorplan.tcl $(SAO_SETTINGS),synth))
 $(eval $(call sao_stamp,pdn,flow/pdn.tcl $(SAO_SETTINGS),floorplan))
 $(eval $(call sao_stamp,place_global,flow/place_global.tcl flow/rc.tcl $(SAO_SDC) $(SAO_SETTINGS),pdn))

@@ -12,8 +12,14 @@ file mkdir $report_dir
 set block [ord::get_db_block]
 
 # Extracted parasitics, one set for both corners
+# The extraction corner is not one of the timing corners, so its parasitics reach the timer only
+# through a SPEF read at each corner.
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_before.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/eco_before.spef
+}
 utl::teeFileBegin $report_dir/eco_before.rpt
 report_tns
 report_wns
@@ -70,7 +76,7 @@ dict for {name net} $touched {
   }
 }
 puts "nets rerouted by the ECO: [dict size $touched]"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 if {[dict size $touched]} {
   detailed_route -output_drc $report_dir/eco_drc.rpt -or_seed 42 -verbose 1
@@ -82,6 +88,10 @@ if {![design_is_routed]} {
 write_db $build_dir/eco.odb
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_after.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/eco_after.spef
+}
 utl::teeFileBegin $report_dir/eco_after.rpt
 report_tns
 report_wns

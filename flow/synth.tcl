@@ -43,7 +43,11 @@ opt -fast
 
 # Clock gating
 # Synchronous resets become logic first, so that reset-and-enable registers are gated too.
+# dfflegalize alone turns a register whose reset overrides its enable into a plain flop with a
+# feedback mux, so those are first rewritten as enable flops that also load on reset.
 # No opt pass may follow dfflegalize here, since opt_dff would fold the resets back in.
+techmap -map $flow_dir/reset_enable_flops.v
+techmap
 dfflegalize -cell {$_DFFE_PP_} 01 -cell {$_DFF_P_} 01
 opt_clean
 clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size 4
