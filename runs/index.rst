@@ -14,7 +14,8 @@ run4            f0f3160    detailed route      -7.9     -17       +9.6  0       
 
 run2 figures are the sign-off command's (extracted, SS setup, SS hold),
 DRC is the router's count; run3 and run4 figures are at global route with
-estimated parasitics. run4 carries the activity-gated RTL and was still in
-detailed routing when these records were written. Records: ``synthesis.rst`` (synth-n4 and the
+estimated parasitics. run4 carries the activity-gated RTL; its detailed route ended with 0
+router violations in 5,798 s, and its ECO, finishing and sign-off run are
+the next work. Records: ``synthesis.rst`` (synth-n4 and the
 candidate count), ``early_constraints.rst`` (early-1),
 ``placement.rst`` (run1), ``mutants.rst``, ``gatesim.rst`` and ``clock_tree.rst`` (run2, run3).

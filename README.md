@@ -15,8 +15,9 @@ through the clock tree, routing (0 router violations), finishing, GDS and
 views, and its full `signoff run` misses by a few picoseconds (below); the
 open items stand in `signoff/pending`. The activity-gated RTL and the flow
 fixes found on the way (scan chains by clock net, HB cells for hold, gated
-reset-over-enable registers, ECO on per-corner parasitics) are on branch
-`run4`, whose layout was still being routed.
+reset-over-enable registers, ECO on per-corner parasitics) are merged, and
+their layout (run4) is routed with 0 router violations; its ECO, GDS and
+sign-off run are next.
 
 ## Targets and results
 
