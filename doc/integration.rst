@@ -14,13 +14,16 @@ View                       Made by
 =========================  ==================================================
 GDS                        ``make gds``, streamed with KLayout using the
                            platform layer map; the SRAMs are black boxes
-LEF abstract               ``make views``
-Liberty (SS, TT, FF)       ``make views``, one OpenROAD session per corner
-Netlist                    ``make views``, the final netlist with scan
-SPEF                       ``make views``, extracted from the final layout
+LEF abstract               ``make finish``
+Liberty (SS, FF)           ``make views``, one OpenROAD session per corner,
+                           with ideal input drivers
+Netlist                    ``make finish``, the final netlist with scan
+SPEF                       ``make finish``, extracted from the final layout
 SDC                        ``constraints/sao_func.sdc`` and
                            ``constraints/sao_shift.sdc``
 =========================  ==================================================
+
+All of them land in ``build/sao/final/``.
 
 Figures that rest on the SRAM power estimates (1.2 mW per 128x64, 0.9 mW per
 64x64, 0.6 mW per 32x46) or on their typical-only timing views are
@@ -54,7 +57,8 @@ scan ports         3 ns             shift mode only
 =================  ===============  ==============================
 
 Inputs are modelled as driven by BUFx2 and outputs as loaded by 4 fF.
-Every output comes straight from a register.
+Every port meets exactly one buffer inside the block, and every output is
+driven from a register through that buffer.
 
 Scan
 ----

@@ -17,8 +17,9 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/grt_c
 
 # Repair with global-route parasitics
 # Each repair moves cells, so the moved nets are routed again before the next estimate.
+# Slew and load keep a margin, since extraction reads long nets a little worse than this estimate.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt

@@ -15,6 +15,11 @@ foreach tie [list $tie_low_cell $tie_high_cell] {
   repair_tie_fanout -separation 1 [get_lib_pins */$cell/$port]
 }
 
+# Port buffers
+# Every switching port meets exactly one buffer, scan ports included, so that the block presents a
+# known load and drive at its edge and hold repair has a cell to size on each input.
+buffer_ports -inputs -outputs
+
 # Electrical and setup repair
 estimate_parasitics -placement
 repair_design
