@@ -24,7 +24,7 @@ define sao_run
 	@cat $(SAO_LOG_DIR)/$(1).time
 endef
 
-.PHONY: synth floorplan pdn place cts grt route eco finish gds views flow FORCE
+.PHONY: synth floorplan pdn place cts grt route eco finish gds views flow clock-report FORCE
 .DELETE_ON_ERROR:
 
 SAO_STAMP_DIR := $(SAO_BUILD_DIR)/stamps
@@ -115,6 +115,16 @@ $(SAO_FINAL)/$(RTL_TOP).gds: $(SAO_STAMP_DIR)/gds.sha | $(SAO_FINAL)/$(RTL_TOP).
 
 $(SAO_FINAL)/$(RTL_TOP)_%.lib: $(SAO_STAMP_DIR)/views.sha | $(SAO_FINAL)/$(RTL_TOP).odb
 	$(call sao_run,views_$*,CORNER=$* $(OPENROAD) -no_init -exit flow/views.tcl)
+
+# Clock-pin slew and port-register arrival of the final layout, one corner a session
+clock-report: $(SAO_FINAL)/$(RTL_TOP).odb
+	@mkdir -p $(SAO_BUILD_DIR)/reports
+	@for corner in typical slow fast; do \
+	  env $(SAO_ENV) CORNER=$$corner CLOCK_ODB=$(SAO_FINAL)/$(RTL_TOP).odb CLOCK_SPEF=$(SAO_FINAL)/$(RTL_TOP).spef \
+	    CLOCK_REPORT=$(SAO_BUILD_DIR)/reports/clock_$$corner.rpt $(OPENROAD) -no_init -exit flow/clock_report.tcl \
+	    > $(SAO_LOG_DIR)/clock_report_$$corner.log 2>&1 || { tail -n 20 $(SAO_LOG_DIR)/clock_report_$$corner.log; exit 1; }; \
+	  head -n 2 $(SAO_BUILD_DIR)/reports/clock_$$corner.rpt; grep "farthest" $(SAO_BUILD_DIR)/reports/clock_$$corner.rpt; \
+	done
 
 # CI: constraints in every mode, the power grid and the floorplan, through global placement
 ci-flow: $(SAO_BUILD_DIR)/scan.odb

@@ -44,11 +44,11 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_$primary_tag \
   -sink_clustering_enable -repair_clock_nets
 
 # Register-file clock pins back on the tree
-# Each pin joins the leaf of its own clock net (the coarse gate's output or clk) that clocks most
-# of its bank's registers, so that the macro and its pipeline flops see nearly the same clock.
-# The bank is the macro's enclosing scope, widened one level at a time until a leaf clocks part
-# of it. Only leaves whose buffer lies within 30 um of the pin compete, so that no long leaf wire
-# delays the macro; with none that near, the nearest leaf serves.
+# Each macro hangs on its own clock net's tree (the coarse gate's output or clk) at the depth of
+# the registers that capture its read data, so that the read path keeps its cycle. Both clock
+# pins of a macro load 50 fF, as much as sixty flops, which on a shared leaf slowed the clock
+# edge of every flop there past the typical-corner limit. So the macro gets a buffer of its own
+# beside its pins, with a repeater halfway when the feeding net's driver lies beyond 30 um.
 proc plain_name {object} {
   return [string map {\\ ""} [$object getName]]
 }
@@ -67,17 +67,6 @@ proc buffer_tree {net} {
   }
   return $nets
 }
-proc leaf_sinks {net} {
-  set sinks {}
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    set master [$inst getMaster]
-    if {[$term isInputSignal] && ![$master isBlock] && ![string match BUF* [$master getName]]} {
-      lappend sinks [plain_name $inst]
-    }
-  }
-  return $sinks
-}
 proc driver_location {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
@@ -88,7 +77,82 @@ proc driver_location {net} {
   return [list [$box xMin] [$box yMin]]
 }
 
+# Net of the macro's own clock tree that each read-data register hangs from
+# A register on a leaf of that tree counts the net that feeds its leaf buffer, so that the macro
+# buffer stands in for the leaf buffer. A register behind a clock gate counts the tree net that
+# clocks the gate, which leaves the macro a gate and a buffer early, on the safe side for the
+# read path.
+proc capture_feeds {macro tree} {
+  set pending {}
+  foreach term [$macro getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      lappend pending [$term getNet]
+    }
+  }
+  set seen {}
+  set counts {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(DFF|SDF)} $master]} {
+        set feed [clock_feed [[$inst findITerm CLK] getNet] $tree]
+        if {$feed ne ""} {
+          dict incr counts $feed
+        }
+      } elseif {![regexp {^(ICG|fakeregfile)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $counts
+}
+proc clock_feed {net tree} {
+  set gated 0
+  while {$net ne "NULL" && ![dict exists $tree $net]} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated 1
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  if {$net eq "NULL"} {
+    return ""
+  }
+  if {!$gated} {
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+        return [[[$term getInst] findITerm A] getNet]
+      }
+    }
+  }
+  return $net
+}
+
 set leaf_reach [expr {30 * [$block getDbUnitsPerMicron]}]
+set macro_clock_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$primary_tag]
+set macro_buffer_offset [expr {2 * [$block getDbUnitsPerMicron]}]
 foreach entry $macro_clock_pins {
   lassign $entry inst pin driver
   set term [$inst findITerm $pin]
@@ -102,59 +166,52 @@ foreach entry $macro_clock_pins {
     continue
   }
   set box [$term getBBox]
-  set leaves {}
+  set tree {}
   foreach net [buffer_tree $root] {
-    set sinks [leaf_sinks $net]
-    if {[llength $sinks]} {
-      lappend leaves [list $net $sinks]
+    dict set tree $net 1
+  }
+  set counts [capture_feeds $inst $tree]
+  set feed ""
+  set best_count 0
+  dict for {net count} $counts {
+    if {$count > $best_count} {
+      set feed $net
+      set best_count $count
     }
   }
-  set near {}
-  set nearest ""
-  foreach leaf $leaves {
-    lassign [driver_location [lindex $leaf 0]] x y
-    set distance [expr {abs($x - [$box xMin]) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
-    if {$distance <= $leaf_reach} {
-      lappend near $leaf
-    }
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest [lindex $leaf 0]
-      set nearest_distance $distance
-    }
+  if {$feed eq ""} {
+    error "no register on the clock tree of [plain_name $inst] captures its read data"
   }
-  set scope [lrange [split [plain_name $inst] .] 0 end-1]
-  set best ""
-  while {$best eq "" && [llength $scope]} {
-    set prefix "[join $scope .]."
-    set best_count 0
-    foreach leaf $near {
-      lassign $leaf net sinks
-      set count 0
-      foreach sink $sinks {
-        if {[string first $prefix $sink] == 0} {
-          incr count
-        }
-      }
-      lassign [driver_location $net] x y
-      set distance [expr {abs($x - [$box xMin]) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
-      if {$count > $best_count || ($count == $best_count && $count > 0 && $distance < $best_distance)} {
-        set best $net
-        set best_count $count
-        set best_distance $distance
-      }
-    }
-    set scope [lrange $scope 0 end-1]
+  set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [plain_name $inst] _]"
+  lassign [driver_location $feed] feed_x feed_y
+  # Outside the macro, on the edge that holds its pins (mirrored macros have them on the right)
+  set outline [$inst getBBox]
+  if {[$box xMin] - [$outline xMin] > [$outline xMax] - [$box xMax]} {
+    set pin_x [expr {[$box xMax] + $macro_buffer_offset}]
+  } else {
+    set pin_x [expr {[$box xMin] - $macro_buffer_offset - [$macro_clock_buffer getWidth]}]
   }
-  if {$best eq ""} {
-    set best $nearest
-    set best_count 0
-    set prefix "no scope within reach"
-    set best_distance $nearest_distance
+  set pin_y [$box yMin]
+  set stages [list [list $pin_x $pin_y]]
+  if {abs($feed_x - $pin_x) + abs($feed_y - $pin_y) > $leaf_reach} {
+    set stages [linsert $stages 0 [list [expr {($feed_x + $pin_x) / 2}] [expr {($feed_y + $pin_y) / 2}]]]
   }
-  $term connect $best
-  puts [format "%s clock pins on %s with %d sinks in %s, %.1f um from its driver" [plain_name $inst] \
-    [plain_name $best] $best_count $prefix [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  set input $feed
+  foreach stage $stages {
+    set buffer [odb::dbInst_create $block $macro_clock_buffer "${name}_[llength $stages]_[lsearch $stages $stage]"]
+    $buffer setLocation {*}$stage
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block "[$buffer getName]_net"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $leaf
+    set input $leaf
+  }
+  $term connect $leaf
+  puts [format "%s clock pins on %d buffers fed from %s, the feed of %d of %d read-data registers" \
+    [plain_name $inst] [llength $stages] [plain_name $feed] $best_count [tcl::mathop::+ {*}[dict values $counts]]]
 }
+global_connect
 
 # Constraints with the tree in place
 set ::clock_tree_built 1

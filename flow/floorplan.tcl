@@ -228,14 +228,14 @@ proc column_weight {column} {
 
 # Gaps of one row: shares of the free width by weight, never under a tappable row
 proc row_gaps {columns} {
-  global core_width macro_halo min_row_width dbu
+  global core_width macro_halo min_row_width channel_margin dbu
   set widths [lmap column $columns {tcl::mathfunc::max {*}[lmap inst $column {[$inst getMaster] getWidth}]}]
   set free [expr {$core_width - [tcl::mathop::+ {*}$widths]}]
   set count [llength $columns]
   set minimum {}
   for {set i 0} {$i < $count} {incr i} {
     set halos [expr {$i == $count - 1 ? 1 : 2}]
-    lappend minimum [expr {round(($halos * $macro_halo + $min_row_width) * $dbu)}]
+    lappend minimum [expr {round(($halos * $macro_halo + $min_row_width + $channel_margin) * $dbu)}]
   }
   if {$free < [tcl::mathop::+ {*}$minimum]} {
     error "core too narrow for [llength $columns] macro columns"

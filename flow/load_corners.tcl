@@ -14,9 +14,20 @@ foreach flavour $vt_flavours {
     $lib_dir/asap7sc7p5t_SEQ_${flavour}_FF_nldm_220123.lib
 }
 
+# Typical corner libraries (TT, 0.70 V, 25C), for reports only
+set typical_libs {}
+foreach flavour $vt_flavours {
+  lappend typical_libs \
+    $lib_dir/asap7sc7p5t_AO_${flavour}_TT_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${flavour}_TT_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${flavour}_TT_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_TT_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${flavour}_TT_nldm_220123.lib
+}
+
 # The register files have one typical view, which serves both corners under their own derate.
 # CORNER in the environment loads that corner alone, for views that must not mix corners.
-set corner_libs [dict create slow $slow_libs fast $fast_libs]
+set corner_libs [dict create slow $slow_libs fast $fast_libs typical $typical_libs]
 set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : {slow fast}}]
 define_corners {*}$corners
 foreach corner $corners {

@@ -71,6 +71,9 @@ set core_aspect        1.5
 set core_utilization   0.56
 set macro_halo         1.0
 set min_row_width      14.0
+# A channel of exactly the minimum lost its rows to site snapping, and with them the room for
+# the line buffers' clock buffer, so channels keep 2 um more.
+set channel_margin     2.0
 set core_margin_y      2.16
 set pin_layer_vertical_edge   M4
 set pin_layer_horizontal_edge M5
