@@ -455,7 +455,7 @@ def analyze_load(args, load, vcd, wires, out):
         raise PowerError(f"{load}: unreadable power report {out}/{load}.power.json ({error})")
     pins = sum(annotation.values())
 
-    unannotated_drivers = drivers = None
+    unannotated_drivers = drivers = dangling_drivers = None
     if wires["kind"] == "spef":
         path = os.path.join(out, f"{load}.parasitics.rpt")
         if not os.path.isfile(path):
@@ -464,11 +464,16 @@ def analyze_load(args, load, vcd, wires, out):
             text = handle.read()
         counts = [int(count) for count in re.findall(r"^Found (\d+) (?:partially )?unannotated drivers\.", text, re.M)]
         total = re.search(r"^drivers (\d+)$", text, re.M)
-        if len(counts) != 2 or not total:
+        listed = re.search(r"^listed (\d+)$", text, re.M)
+        loaded = re.search(r"^loaded (\d+)$", text, re.M)
+        if len(counts) != 2 or not total or not listed or not loaded:
             raise PowerError(f"{load}: unread parasitic annotation report {path}")
-        unannotated_drivers, drivers = sum(counts), int(total.group(1))
+        if int(listed.group(1)) != sum(counts):
+            raise PowerError(f"{load}: {path} counts {sum(counts)} unannotated drivers but lists {listed.group(1)}")
+        unannotated_drivers, drivers = int(loaded.group(1)), int(total.group(1))
+        dangling_drivers = sum(counts) - unannotated_drivers
     return {"power_mw": power, "annotated": annotation["vcd"], "pins": pins,
-            "unannotated_drivers": unannotated_drivers, "drivers": drivers,
+            "unannotated_drivers": unannotated_drivers, "drivers": drivers, "dangling_drivers": dangling_drivers,
             "macro_mw": groups["Macro"]["total"] * 1e3, "seconds": round(seconds, 1)}
 
 
@@ -548,7 +553,8 @@ def report(args, windows, wires, results):
         "Standard-cell power of sao_top at TT (0.70 V, 25 C), clk at 943 ps",
         "",
         f"Netlist  {args.netlist}",
-        f"Wires    {wires['text']}" + (f", {full['unannotated_drivers']} of {full['drivers']} drivers have none"
+        f"Wires    {wires['text']}" + (f", {full['unannotated_drivers']} of {full['drivers']} loaded drivers have none"
+                                          f" ({full['dangling_drivers']} drive no load and have no wire)"
                                           if full["drivers"] is not None else ""),
         f"Clock    {'propagated through the clock tree' if wires['kind'] == 'spef' else 'ideal (no routed clock tree)'}",
         f"Window   {cycles} cycles ({cycles * period_ns / 1000:.3f} us) of each run, "

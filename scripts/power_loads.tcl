@@ -19,9 +19,44 @@ if {$wires eq "estimate"} {
   if {$wires eq "spef"} {
     read_spef $::env(POWER_WIRE_FILE)
     sta::redirect_file_begin $prefix.parasitics.rpt
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     puts "drivers [llength [get_pins -hierarchical * -filter {direction == output}]]"
     sta::redirect_file_end
+
+    # Unannotated drivers with loads
+    # A driver whose net has no load is never routed, so the SPEF rightly has no entry for it.
+    set handle [open $prefix.parasitics.rpt]
+    set listed {}
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^\s+(\S+)\s*$} $line -> name]} {
+        lappend listed $name
+      }
+    }
+    close $handle
+    set loaded {}
+    foreach name $listed {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+      }
+      if {$pin eq ""} {
+        error "unannotated driver $name is neither a pin nor a port"
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set loads [get_pins -quiet -of_objects $net -filter {direction == input}]
+      set ports [get_ports -quiet -of_objects $net -filter {direction == output}]
+      if {[llength $loads] + [llength $ports] > 0} {
+        lappend loaded [get_full_name $pin]
+      }
+    }
+    set handle [open $prefix.parasitics.rpt a]
+    puts $handle "listed [llength $listed]"
+    puts $handle "loaded [llength $loaded]"
+    foreach name [lrange $loaded 0 19] {
+      puts $handle "loaded driver $name"
+    }
+    close $handle
   }
 }
 
