@@ -31,6 +31,14 @@ foreach module [split [string trim [tee -q -s result.string select -list-mod *]]
 }
 flatten
 
+# Arrays to flops, one word per RTL element
+# Map them before synth so that every flop keeps its element's name, which the sign-off rtl check
+# pairs registers by. synth's own memory pass joins neighbouring constant-index ports into wide
+# ones and then folds four words into one (chroma_count[1][0] would hold the RTL's chroma_count[4]),
+# and memory_dff renames the register after a read (edge_read_valid).
+yosys proc
+memory -nordff -nowiden
+
 # Coarse synthesis, with constants carried across unit boundaries as in a flat run
 synth -top $design_top -hieropt -run :fine
 opt -full
