@@ -3,58 +3,42 @@ proc sequential {inst} {
   regexp {^(DFF|SDF|ICG|DHL|DLL|fakeregfile)} [[$inst getMaster] getName]
 }
 
+# Registers met through combinational cells, forward from the nets' loads or back from their drivers
+proc first_registers {nets forward} {
+  set found {}
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach term [$net getITerms] {
+      if {$forward ? ![$term isInputSignal] : ![$term isOutputSignal]} continue
+      set inst [$term getInst]
+      if {[sequential $inst]} {
+        dict set found [string map {\\ ""} [$inst getName]] $inst
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {$forward ? [$next isOutputSignal] : [$next isInputSignal]} {
+          lappend nets [$next getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 proc port_registers {block} {
-  set port_registers {}
-  set forward {}
-  set backward {}
+  set inputs {}
+  set outputs {}
   foreach bterm [$block getBTerms] {
     # The reset and scan ports reach every register and are held or untimed in the functional mode.
     if {[$bterm getSigType] ne "SIGNAL" || [regexp {^(clk|rst_n|scan_)} [$bterm getName]]} continue
     if {[$bterm getIoType] eq "INPUT"} {
-      lappend forward [$bterm getNet]
+      lappend inputs [$bterm getNet]
     } else {
-      lappend backward [$bterm getNet]
+      lappend outputs [$bterm getNet]
     }
   }
-  # Input ports to the first registers
-  set seen {}
-  while {[llength $forward]} {
-    set forward [lassign $forward net]
-    if {$net eq "NULL" || [dict exists $seen $net]} continue
-    dict set seen $net 1
-    foreach term [$net getITerms] {
-      if {![$term isInputSignal]} continue
-      set inst [$term getInst]
-      if {[sequential $inst]} {
-        dict set port_registers [string map {\\ ""} [$inst getName]] $inst
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal]} {
-          lappend forward [$output getNet]
-        }
-      }
-    }
-  }
-  # Output ports back to the last registers
-  set seen {}
-  while {[llength $backward]} {
-    set backward [lassign $backward net]
-    if {$net eq "NULL" || [dict exists $seen $net]} continue
-    dict set seen $net 1
-    foreach term [$net getITerms] {
-      if {![$term isOutputSignal]} continue
-      set inst [$term getInst]
-      if {[sequential $inst]} {
-        dict set port_registers [string map {\\ ""} [$inst getName]] $inst
-        continue
-      }
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal]} {
-          lappend backward [$input getNet]
-        }
-      }
-    }
-  }
-  return $port_registers
+  return [dict merge [first_registers $inputs 1] [first_registers $outputs 0]]
 }
