@@ -75,10 +75,18 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "nets rerouted by the ECO: [dict size $touched]"
+puts "nets touched by the ECO: [dict size $touched]"
 global_route -end_incremental -allow_congestion
 
+# Detailed routing does not keep the wires of the untouched nets: with only the touched nets'
+# wires removed, its first pass over run5 counted 594,513 violations at 30%, against 3,834 in the
+# first route. So every signal wire is removed and routed again along the new guides.
 if {[dict size $touched]} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   detailed_route -output_drc $report_dir/eco_drc.rpt -or_seed 42 -verbose 1
 }
 check_antennas -report_file $report_dir/eco_antennas.rpt
