@@ -47,10 +47,13 @@ include tests/metrics.mk
 include tests/power.mk
 include tests/netlist.mk
 
-# Full sign-off: the flow to GDS and views, the sign-off command, then the project's own scripts
+# Full sign-off: the flow to GDS and views, the sign-off command, then the project's own scripts.
+# The scripts run whatever the command's verdict, and the target fails if either failed.
 signoff: flow
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
-	$(MAKE) scan-shift reset-xstate power metrics
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	$(MAKE) -k scan-shift reset-xstate power power-selftest metrics metrics-selftest layout-image || status=1; \
+	exit $$status
 
 # Continuous integration: function checks, then the flow through global placement
 CI_CORES ?= 8

@@ -24,7 +24,7 @@ define sao_run
 	@cat $(SAO_LOG_DIR)/$(1).time
 endef
 
-.PHONY: synth floorplan pdn place cts grt route eco finish gds views flow clock-report FORCE
+.PHONY: synth floorplan pdn place cts grt route eco finish gds views flow clock-report layout-image FORCE
 .DELETE_ON_ERROR:
 
 SAO_STAMP_DIR := $(SAO_BUILD_DIR)/stamps
@@ -115,6 +115,11 @@ $(SAO_FINAL)/$(RTL_TOP).gds: $(SAO_STAMP_DIR)/gds.sha | $(SAO_FINAL)/$(RTL_TOP).
 
 $(SAO_FINAL)/$(RTL_TOP)_%.lib: $(SAO_STAMP_DIR)/views.sha | $(SAO_FINAL)/$(RTL_TOP).odb
 	$(call sao_run,views_$*,CORNER=$* $(OPENROAD) -no_init -exit flow/views.tcl)
+
+# Picture of the final layout: cell outlines, M4 pins and wires, and the M7 straps
+layout-image: $(SAO_FINAL)/$(RTL_TOP).png
+$(SAO_FINAL)/$(RTL_TOP).png: $(SAO_FINAL)/$(RTL_TOP).odb flow/layout_image.py
+	klayout -zz -r flow/layout_image.py -rd design=$(SAO_FINAL)/$(RTL_TOP).def -rd "lefs=$(SAO_GDS_LEFS)" -rd image=$@
 
 # Clock-pin slew and port-register arrival of the final layout, one corner a session
 clock-report: $(SAO_FINAL)/$(RTL_TOP).odb

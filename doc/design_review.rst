@@ -4,11 +4,14 @@ Design review
 The plan was reviewed in independent passes that saw only the requirements
 and the plan, each working concrete cases through it. Every fault found is
 listed below with the fix made in the plan and the test or run that covers
-it. A second reading of the plan and the requirements added case S1. The
-bench runs named below pass on the RTL, and R3's gate-level runs pass on
-the synthesized netlist. The same runs on the routed netlist and the routed
-sign-off runs behind R4 and R11 have not been run yet, so those findings
-stay open.
+it. A second reading of the plan and the requirements added case S1.
+
+Every test and run named below has passed. The bench runs pass on the RTL
+and, in the sign-off gate simulation of run5, on the synthesized and the
+routed netlist from random and all-ones starts (R3). In the same sign-off
+run the routed layout met setup (+4.9 ps at SS) and hold (+1.9 ps at FF)
+with extracted parasitics (R4), and the static drop was 1.95% of the supply
+(R11). The record of that run is runs/run5.rst.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +65,8 @@ stay open.
      - About 700 ps of logic per stage with RVT scan flops, 740 ps with LVT.
        The decision pipeline is cut to that.
      - Placed timing at SS with scan flops, clock gates, OCV and
-       uncertainty, worst path per unit, recorded in runs/.
+       uncertainty, worst path per unit (runs/placement.rst), and the
+       routed sign-off timing of run5.
    * - R5
      - The line-buffer pins would face the core boundary in R0.
      - minor

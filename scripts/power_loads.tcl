@@ -36,13 +36,14 @@ if {$wires eq "estimate"} {
     set loaded {}
     foreach name $listed {
       set pin [get_pins -quiet $name]
-      if {$pin eq ""} {
-        set pin [get_ports -quiet $name]
-      }
-      if {$pin eq ""} {
+      if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+      } elseif {[get_ports -quiet $name] ne ""} {
+        set pin [get_ports $name]
+        set net [get_nets -quiet $name]
+      } else {
         error "unannotated driver $name is neither a pin nor a port"
       }
-      set net [get_nets -quiet -of_objects $pin]
       if {$net eq ""} continue
       set loads [get_pins -quiet -of_objects $net -filter {direction == input}]
       set ports [get_ports -quiet -of_objects $net -filter {direction == output}]

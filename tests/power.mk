@@ -39,10 +39,10 @@ power-selftest: $(POWER_WINDOWS)
 	@grep -q "^FAIL full annotation" $(POWER_SELFTEST)/scope.log || \
 	  { echo "[power] the check failed without naming the annotation"; tail -n 20 $(POWER_SELFTEST)/scope.log; exit 1; }
 	@echo "[power] the check rejects a dump read under the wrong scope"
-	@sed '/^\*D_NET/,$$d' $(SPEF) > $(POWER_SELFTEST)/empty.spef
-	@if $(PYTHON) $(POWER_SCRIPT) analyze $(POWER_ARGS) --loads full --spef $(POWER_SELFTEST)/empty.spef \
-	  --report $(POWER_SELFTEST)/empty.rpt > $(POWER_SELFTEST)/empty.log 2>&1; then \
-	  echo "[power] the check passed a SPEF without nets"; exit 1; fi
-	@grep -q "^FAIL full parasitics" $(POWER_SELFTEST)/empty.log || \
-	  { echo "[power] the check failed without naming the parasitics"; tail -n 20 $(POWER_SELFTEST)/empty.log; exit 1; }
-	@echo "[power] the check rejects a SPEF without nets"
+	@awk '{ print } /^\*D_NET/ { net = 1 } net && /^\*END/ { exit }' $(SPEF) > $(POWER_SELFTEST)/one_net.spef
+	@if $(PYTHON) $(POWER_SCRIPT) analyze $(POWER_ARGS) --loads full --spef $(POWER_SELFTEST)/one_net.spef \
+	  --report $(POWER_SELFTEST)/one_net.rpt > $(POWER_SELFTEST)/one_net.log 2>&1; then \
+	  echo "[power] the check passed a SPEF of one net"; exit 1; fi
+	@grep -q "^FAIL full parasitics" $(POWER_SELFTEST)/one_net.log || \
+	  { echo "[power] the check failed without naming the parasitics"; tail -n 20 $(POWER_SELFTEST)/one_net.log; exit 1; }
+	@echo "[power] the check rejects a SPEF of one net"
