@@ -8,57 +8,78 @@ CCSAO candidates and their rate-distortion costs to the entropy coder. It is
 one flat ASAP7 macro (`sao_top`) on one 1.06 GHz clock, with three CCSAO
 candidates.
 
-![Routed layout, run2](runs/sao_routed.png)
+![Routed layout, run5](runs/sao_routed.png)
 
-The design is **not signed off**. run2 (flow at 18c80be, RTL of 3179a8a) went
-through the clock tree, routing (0 router violations), finishing, GDS and
-views, and its full `signoff run` misses by a few picoseconds (below); the
-open items stand in `signoff/pending`. The activity-gated RTL and the flow
-fixes found on the way (scan chains by clock net, HB cells for hold, gated
-reset-over-enable registers, ECO on per-corner parasitics) are merged, and
-their layout (run4) is routed with 0 router violations; its ECO, GDS and
-sign-off run are next.
+The design is **not signed off**. run5 (RTL of f0f3160, flow of 7a6aac0)
+went from an empty build folder through synthesis, routing, GDS, views and
+a full `signoff run`, with its ECO stage stopped and passed over by hand
+(runs/run5.rst): the layout meets setup and hold with extracted parasitics
+at both corners, and 24 checks pass, DRC, LVS, routing, equivalence, IR
+drop and the gate-level runs among them. Its misses (clock
+edges at TT, one port register 0.7 ps outside its skew window, port
+buffers, two slew pins, the RTL comparison) each have a fix in run6, which
+is routing now. Partial-load power misses its limit.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS with OCV and uncertainty | 943 ps | WNS 0 ps, TNS 0 after placement, ideal clocks | run1, d550199 |
-| Cycles per CTU, input always valid | at most 9,000 | 8,531 | bench workload, d550199 |
-| Size | about 48,000 cells | 47,280 cells, 3 candidates | run1, d550199 |
-| Outline | 3:2 at 56% starting utilization | die 165.46 x 110.16 µm, core 158.98 x 105.84 µm, 56.00% | run1, d550199 |
-| SLVT share | at most 28% | 12.0% after placement | run1, d550199 |
-| Flops behind clock gates | at least 90% | 96.8% before the clock tree | run1, d550199 |
-| Static IR drop per rail | at most 3% | 1.39% (flow estimate at SS, SRAM estimates) | run1, d550199 |
-| Idle power | at most 15% of full load | 12.9% (full-load SPEF incomplete, not accepted) | run2, 18c80be |
-| Partial-load power | at most 45% of full load | 55.4% (run1 RTL); 44.8% on the run4 synthesized netlist | run1; run4 |
-| Setup, hold (extracted, SS) | 0 | -4.4 ps setup on one path, -8.3 ps hold on two | run2, 18c80be |
-| Routing, LVS, equivalence | sign-off | router 0 violations; LVS, equiv, crossings pass | run2, 18c80be |
-| Outline for freeze (run4 RTL) | 3:2 at 56% | die 165.024 x 110.160 µm, 18,179 µm² (core 158.544 x 105.840 µm) | run4, f0f3160 |
+| Clock at SS with OCV and uncertainty | 943 ps | setup +4.9 ps (SS), hold +1.9 ps (FF), extracted | run5, 7a6aac0 |
+| Cycles per CTU, input always valid | at most 9,000 | 8,531 | run5 sign-off bench |
+| Size | about 48,000 cells | 47,161 synthesized, 44,885 logic cells | run5 |
+| Outline for freeze | 3:2 at 56% starting utilization | see below | run6 |
+| SLVT share | at most 28% | 11.8% of 54,990 cells | run5, `make metrics` |
+| Flops behind clock gates | at least 90% | 98.9% (9,968 of 10,080) | run5, `make metrics` |
+| Static IR drop per rail | at most 3% | 1.95% | run5 sign-off |
+| Idle power | at most 15% of full load | 10.3% (1.66 of 16.06 mW) | run5, `make power` |
+| Partial-load power | at most 45% of full load | **47.8%** (7.67 mW) | run5, `make power` |
+| Routing, DRC, LVS, equivalence | sign-off | pass, 0 router violations | run5 sign-off |
+| Scan shift, eight chains | every chain shifts | 8 of 8, 1,260 flops each | run5, `make scan-shift` |
+| Control outputs known after reset | four-state | pass | run5, `make reset-xstate` |
 
-Function, checked by the machine's `signoff` command (`--only
-lock,design,bench,mutants` at d550199): the twelve testbench runs pass
-bit-exact against the reference model, and the mutants caught are 26 of 30
-over all modules and 16 of 20 in control logic (bars 26 and 14). Coverage
-of the RTL by the twelve runs is 100% of lines and 99.8% of branches
-(`--only coverage` at 4fd484d). All twelve runs also pass on the
-synthesized netlist from random and all-ones starts (`--only gatesim`,
-runs/gatesim.rst); the routed netlist does not exist yet.
+Power is that of the standard cells at TT from the testbench's own
+activity on the routed netlist with its SPEF. The register files have
+placeholder power tables and are left out of the shares.
+
+### Proposed outline for RTL freeze
+
+From the scan-inserted netlist of the final RTL and flow (run6, 47,254
+cells) plus the eight register files, at a 3:2 core and 56% starting
+utilization:
+
+| | Width | Height | Area |
+|---|---|---|---|
+| Die | 165.240 µm | 110.160 µm | 18,203 µm² |
+| Core | 158.760 µm | 105.840 µm | 16,803 µm² |
+
+The requirements plan nine macros. With three CCSAO candidates the design
+has eight register files, and the outline holds those eight.
 
 ## Closed and open
 
-Closed: specification, reference model, full-size RTL, testbench, constraints
-by mode, synthesis, floorplan, power grid, scan stitch and placement at
-943 ps, the early sign-off check of the constraints and taps.
+Closed: specification, reference model, full-size RTL, testbench, coverage
+(100% of lines, 99.8% of branches), mutants (90% over all modules, 75% in
+control logic), constraints by mode, the flow from synthesis to GDS with
+scan, clock tree, ECO and views, setup and hold, DRC, LVS, routing,
+equivalence, crossings, IR drop, gate-level runs, scan shift, reset
+four-state, idle power, SLVT share and gated flops. Each design-review
+finding has its test or run passing (doc/design_review.rst).
 
-Open, each in `signoff/pending` where it has a key:
+Open, each in `signoff/pending`:
 
-- Clock tree, hold repair, routing, GDS, views and the full `signoff run`.
-- Power at idle and at partial load, and the scan shift and four-state
-  simulations of the final netlist.
-- Eight surviving mutants, each read as unreachable but not proved
-  (runs/mutants.rst). The all-module score has no margin above its bar.
-- The locked size limit is twice the planned cell count (`cells-planned`).
+- `sao:clocks`, `sao:electrical`, `sao:rtl`: run5's misses, fixed in the
+  flow of run6 but not yet confirmed by its sign-off run.
+- `power-partial-pct`: 47.8% of full load against 45%. Nearly half of the
+  partial-load power (3.60 of 7.67 mW) is the clock network, which draws
+  1.38 mW even at idle, because its ungated root carries chains of delay
+  buffers that balance the gated branches.
+- `cells-planned`: the locked size limit is twice the planned cell count.
+- The ECO stage: on run5 its detailed routing did not keep the untouched
+  nets' wires (runs/run5.rst), so it now routes every signal again when it
+  repairs anything. run5 went to finishing without its ECO.
+
+The sign-off figures of run5 differ from the recorded ones of run2, so the
+command's `record` check fails until a run is recorded again.
 
 ## Building and testing
 
@@ -73,10 +94,20 @@ KLayout, Python 3 with pytest, and the ASAP7 platform under `$FLOW_HOME`.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make test-model` | runs the model's hand-worked tests |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make synth floorplan pdn place` | the flow, one checkpoint per stage under `build/sao/` |
+| `make flow` | synthesis to GDS and Liberty views, one checkpoint per stage under `build/sao/` |
+| `make signoff` | the flow, the full `signoff run`, then the own scripts below; fails if either fails |
+| `make scan-shift`, `make reset-xstate` | scan shift through all eight chains, four-state reset (Icarus) |
+| `make power` | standard-cell power at TT for full, idle and partial load |
+| `make metrics` | SLVT share, utilization, insertion delay and skew, gated flops |
+| `make clock-report`, `make layout-image` | clock-pin slew and port-register arrival by corner; the layout picture |
 | `make ci-flow` | the flow through global placement with the constraint, grid and floorplan checks |
-| `make check-gating` | share of flops behind clock gates |
 | `make ci` | everything CI runs |
+
+Each own script has a `-selftest` target that feeds it a bad input and
+expects it to fail. A stage runs again when the content of its inputs
+changes. Detailed routing takes about 80 minutes and 21 GB at eight
+threads (`NUM_CORES=8`); results repeat exactly at a fixed thread count.
+`runs/signoff.csv` is written by `signoff run --record`.
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.
