@@ -1,4 +1,5 @@
-# Timing ECO on the routed sao_top: repair on extracted parasitics, then reroute the touched nets
+# Timing ECO on the routed sao_top: hold by threshold swaps, then repair on extracted parasitics
+# and a new detailed route if that repair touches any net
 source [file join [file dirname [info script]] load_corners.tcl]
 read_db $build_dir/route.odb
 source $flow_dir/rc.tcl
@@ -27,6 +28,43 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 utl::teeFileEnd
+
+# Hold by threshold voltage, without new wires
+# A cell swapped for its slower flavour keeps its footprint and pins, so its wires stand. On the
+# worst path to each endpoint that misses hold, the cell nearest the endpoint that has a slower
+# flavour (SL to L to R) and 20 ps of setup slack is swapped, for up to five rounds.
+proc slower_master {name} {
+  foreach {from to} {_SL _L _L _R} {
+    if {[string match "*_ASAP7_75t$from" $name]} {
+      return [regsub "_75t$from\$" $name "_75t$to"]
+    }
+  }
+  return ""
+}
+set setup_reserve 20
+set swapped {}
+for {set round 0} {$round < 5} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+  if {![llength $ends]} break
+  foreach end $ends {
+    set endpoint [get_full_name [get_cells -of_objects [$end pin]]]
+    foreach pin [[$end path] pins] {
+      if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      set slower [slower_master [get_property $inst ref_name]]
+      if {$name eq $endpoint || $slower eq "" || [dict exists $swapped $name]} continue
+      if {[get_property $pin slack_max] < $setup_reserve} continue
+      replace_cell $inst $slower
+      dict set swapped $name $slower
+      break
+    }
+  }
+}
+puts "cells swapped to a slower threshold for hold: [dict size $swapped]"
+dict for {name master} $swapped {
+  puts "  $name $master"
+}
 
 # Cells as they stand, to find the nets that the repair touches
 set before {}
