@@ -2,6 +2,10 @@
 # and a new detailed route if that repair touches any net
 source [file join [file dirname [info script]] load_corners.tcl]
 read_db $build_dir/route.odb
+# Extraction drops the router's patches from the database it reads, so a second copy keeps them
+# for the case where the ECO changes no wire.
+set patched [odb::dbDatabase_create]
+odb::read_db $patched $build_dir/route.odb
 source $flow_dir/rc.tcl
 set ::clock_tree_built 1
 read_sdc $constraint_dir/sao_flow.sdc
@@ -56,7 +60,7 @@ for {set round 0} {$round < 5} {incr round} {
       if {$name eq $endpoint || $slower eq "" || [dict exists $swapped $name]} continue
       if {[get_property $pin slack_max] < $setup_reserve} continue
       replace_cell $inst $slower
-      dict set swapped $name $slower
+      dict set swapped [[sta::sta_to_db_inst $inst] getName] $slower
       break
     }
   }
@@ -126,12 +130,21 @@ if {[dict size $touched]} {
     }
   }
   detailed_route -output_drc $report_dir/eco_drc.rpt -or_seed 42 -verbose 1
+  check_antennas -report_file $report_dir/eco_antennas.rpt
+  if {![design_is_routed]} {
+    error "nets left unrouted after the ECO"
+  }
+  write_db $build_dir/eco.odb
+} else {
+  # Threshold swaps alone go to the copy with the patches.
+  set patched_block [[$patched getChip] getBlock]
+  dict for {name master} $swapped {
+    if {![[$patched_block findInst $name] swapMaster [$patched findMaster $master]]} {
+      error "cannot swap $name to $master"
+    }
+  }
+  odb::write_db $patched $build_dir/eco.odb
 }
-check_antennas -report_file $report_dir/eco_antennas.rpt
-if {![design_is_routed]} {
-  error "nets left unrouted after the ECO"
-}
-write_db $build_dir/eco.odb
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_after.spef
