@@ -1,0 +1,53 @@
+run6: port buffers, register-file clock buffers and array words by name
+========================================================================
+
+run6 took the RTL of run5 with four flow changes from an empty build
+folder to GDS and a full sign-off, at eight threads throughout:
+
+- every port gets one buffer in placement, and the repair after global
+  routing keeps a 10% slew and load margin;
+- each register file gets a BUFx16f of its own beside its pins, fed from
+  the tree net that clocks the registers capturing its read data
+  (runs/clock_tree.rst);
+- the channels beside the line buffers keep 2 µm over the minimum row
+  width, so that they keep their rows;
+- synthesis maps every register array to flops word by word before
+  ``synth``, so that each flop keeps its RTL element's name. Before, the
+  memory passes folded four words into one (``chroma_count[1][0]`` held
+  the RTL's ``chroma_count[4]``), and the sign-off ``rtl`` check, which
+  pairs registers by name, compared flops of different elements.
+
+================  ==========  =============================================
+Stage             Wall time   Result
+================  ==========  =============================================
+synthesis         162 s       47,254 cells, 8,600.9 µm²
+global placement  305 s
+place             98 s        WNS 0, 78 input and 75 output port buffers
+clock tree        140 s       WNS 0, hold +6.7 ps, 612 hold buffers
+global route      369 s       WNS +1.5 ps, TNS 0, hold +10.0 ps,
+                              no overflow, 10,278 µm²
+detailed route    5,277 s     0 violations, 22.8 GB
+================  ==========  =============================================
+
+The first tree of this run hung each register file on the leaf that
+clocked most of its bank's registers. In lane 2 that leaf lay on the
+ungated register branch, about 100 ps later than the gated U2 registers
+that capture the read data, and the tree stage ended at WNS -47 ps on
+``rdata_out`` to ``u2_sum``. Following the read-data registers instead
+put the macro a clock gate and a buffer ahead of them, which met setup
+and cost hold buffers on the read paths (612, against 75 in run5).
+
+ECO
+---
+
+Extraction of the routed database read setup +12.2 ps and one hold miss,
+-0.75 ps from ``scan_in[7]`` to the first flop of chain 7. The repair would
+have added one hold buffer, and with it a full detailed route, since the
+router does not keep untouched wires (runs/run5.rst). The ECO now first
+swaps cells on hold-missing paths to a slower threshold flavour, which
+keeps every footprint and wire::
+
+  cells swapped to a slower threshold for hold: 1
+    input4316 BUFx2_ASAP7_75t_R
+  worst slack min 5.74
+  worst slack max 12.24

@@ -8,32 +8,31 @@ CCSAO candidates and their rate-distortion costs to the entropy coder. It is
 one flat ASAP7 macro (`sao_top`) on one 1.06 GHz clock, with three CCSAO
 candidates.
 
-![Routed layout, run5](runs/sao_routed.png)
+![Routed layout, run6](runs/sao_routed.png)
 
-The design is **not signed off**. run5 (RTL of f0f3160, flow of 7a6aac0)
-went from an empty build folder through synthesis, routing, GDS, views and
-a full `signoff run`, with its ECO stage stopped and passed over by hand
-(runs/run5.rst): the layout meets setup and hold with extracted parasitics
-at both corners, and 24 checks pass, DRC, LVS, routing, equivalence, IR
-drop and the gate-level runs among them. Its misses (clock
-edges at TT, one port register 0.7 ps outside its skew window, port
-buffers, two slew pins, the RTL comparison) each have a fix in run6, which
-is routing now. Partial-load power misses its limit.
+The design is **not signed off**, because partial-load power misses its
+limit. run6 (commit ccbc16e) went from an empty build folder to GDS, views
+and a full `signoff run` in one `make signoff`: every check of the
+sign-off command passes on its layout, and its only open item there is the
+`record` of figures, which run6 has since written. The project's own
+scripts pass except the partial-load power share, 47.8% of full load
+against 45% (run5, not yet measured on run6).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS with OCV and uncertainty | 943 ps | setup +4.9 ps (SS), hold +1.9 ps (FF), extracted | run5, 7a6aac0 |
-| Cycles per CTU, input always valid | at most 9,000 | 8,531 | run5 sign-off bench |
-| Size | about 48,000 cells | 47,161 synthesized, 44,885 logic cells | run5 |
+| Clock at SS with OCV and uncertainty | 943 ps | setup +12.2 ps (SS), hold +5.7 ps (FF), extracted | run6 sign-off |
+| Cycles per CTU, input always valid | at most 9,000 | 8,531 | run6 sign-off bench |
+| Size | about 48,000 cells | 47,254 synthesized, 44,924 logic cells | run6 |
 | Outline for freeze | 3:2 at 56% starting utilization | see below | run6 |
 | SLVT share | at most 28% | 11.8% of 54,990 cells | run5, `make metrics` |
 | Flops behind clock gates | at least 90% | 98.9% (9,968 of 10,080) | run5, `make metrics` |
-| Static IR drop per rail | at most 3% | 1.95% | run5 sign-off |
+| Static IR drop per rail | at most 3% | pass (run5: 1.95%) | run6 sign-off |
 | Idle power | at most 15% of full load | 10.3% (1.66 of 16.06 mW) | run5, `make power` |
 | Partial-load power | at most 45% of full load | **47.8%** (7.67 mW) | run5, `make power` |
-| Routing, DRC, LVS, equivalence | sign-off | pass, 0 router violations | run5 sign-off |
+| Routing, DRC, LVS, equivalence, RTL | sign-off | pass, 0 router violations | run6 sign-off |
+| Clock-pin slew, port skew, port buffers | sign-off | pass | run6 sign-off |
 | Scan shift, eight chains | every chain shifts | 8 of 8, 1,260 flops each | run5, `make scan-shift` |
 | Control outputs known after reset | four-state | pass | run5, `make reset-xstate` |
 
@@ -60,26 +59,25 @@ has eight register files, and the outline holds those eight.
 Closed: specification, reference model, full-size RTL, testbench, coverage
 (100% of lines, 99.8% of branches), mutants (90% over all modules, 75% in
 control logic), constraints by mode, the flow from synthesis to GDS with
-scan, clock tree, ECO and views, setup and hold, DRC, LVS, routing,
-equivalence, crossings, IR drop, gate-level runs, scan shift, reset
-four-state, idle power, SLVT share and gated flops. Each design-review
-finding has its test or run passing (doc/design_review.rst).
+scan, clock tree, ECO and views, and every check of the sign-off command
+on run6: setup and hold, clocks, electrical, DRC, LVS, routing,
+equivalence, RTL comparison, crossings, IR drop and the gate-level runs.
+Scan shift, reset four-state, idle power, SLVT share and gated flops pass.
+Each design-review finding has its test or run passing
+(doc/design_review.rst).
 
 Open, each in `signoff/pending`:
 
-- `sao:clocks`, `sao:electrical`, `sao:rtl`: run5's misses, fixed in the
-  flow of run6 but not yet confirmed by its sign-off run.
 - `power-partial-pct`: 47.8% of full load against 45%. Nearly half of the
   partial-load power (3.60 of 7.67 mW) is the clock network, which draws
   1.38 mW even at idle, because its ungated root carries chains of delay
   buffers that balance the gated branches.
 - `cells-planned`: the locked size limit is twice the planned cell count.
-- The ECO stage: on run5 its detailed routing did not keep the untouched
-  nets' wires (runs/run5.rst), so it now routes every signal again when it
-  repairs anything. run5 went to finishing without its ECO.
 
-The sign-off figures of run5 differ from the recorded ones of run2, so the
-command's `record` check fails until a run is recorded again.
+The ECO stage mends hold by threshold swaps, which change no wire. A
+repair that needs new cells routes every signal again, because detailed
+routing did not keep the untouched nets' wires (runs/run5.rst); that path
+has not been run to the end.
 
 ## Building and testing
 
