@@ -1,6 +1,11 @@
-# Timing ECO on the routed sao_top: repair on extracted parasitics, then reroute the touched nets
+# Timing ECO on the routed sao_top: hold by threshold swaps, then repair on extracted parasitics
+# and a new detailed route if that repair touches any net
 source [file join [file dirname [info script]] load_corners.tcl]
 read_db $build_dir/route.odb
+# Extraction drops the router's patches from the database it reads, so a second copy keeps them
+# for the case where the ECO changes no wire.
+set patched [odb::dbDatabase_create]
+odb::read_db $patched $build_dir/route.odb
 source $flow_dir/rc.tcl
 set ::clock_tree_built 1
 read_sdc $constraint_dir/sao_flow.sdc
@@ -27,6 +32,43 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 utl::teeFileEnd
+
+# Hold by threshold voltage, without new wires
+# A cell swapped for its slower flavour keeps its footprint and pins, so its wires stand. On the
+# worst path to each endpoint that misses hold, the cell nearest the endpoint that has a slower
+# flavour (SL to L to R) and 20 ps of setup slack is swapped, for up to five rounds.
+proc slower_master {name} {
+  foreach {from to} {_SL _L _L _R} {
+    if {[string match "*_ASAP7_75t$from" $name]} {
+      return [regsub "_75t$from\$" $name "_75t$to"]
+    }
+  }
+  return ""
+}
+set setup_reserve 20
+set swapped {}
+for {set round 0} {$round < 5} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+  if {![llength $ends]} break
+  foreach end $ends {
+    set endpoint [get_full_name [get_cells -of_objects [$end pin]]]
+    foreach pin [[$end path] pins] {
+      if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      set slower [slower_master [get_property $inst ref_name]]
+      if {$name eq $endpoint || $slower eq "" || [dict exists $swapped $name]} continue
+      if {[get_property $pin slack_max] < $setup_reserve} continue
+      replace_cell $inst $slower
+      dict set swapped [[sta::sta_to_db_inst $inst] getName] $slower
+      break
+    }
+  }
+}
+puts "cells swapped to a slower threshold for hold: [dict size $swapped]"
+dict for {name master} $swapped {
+  puts "  $name $master"
+}
 
 # Cells as they stand, to find the nets that the repair touches
 set before {}
@@ -75,17 +117,34 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "nets rerouted by the ECO: [dict size $touched]"
+puts "nets touched by the ECO: [dict size $touched]"
 global_route -end_incremental -allow_congestion
 
+# Detailed routing does not keep the wires of the untouched nets: with only the touched nets'
+# wires removed, its first pass over run5 counted 594,513 violations at 30%, against 3,834 in the
+# first route. So every signal wire is removed and routed again along the new guides.
 if {[dict size $touched]} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   detailed_route -output_drc $report_dir/eco_drc.rpt -or_seed 42 -verbose 1
+  check_antennas -report_file $report_dir/eco_antennas.rpt
+  if {![design_is_routed]} {
+    error "nets left unrouted after the ECO"
+  }
+  write_db $build_dir/eco.odb
+} else {
+  # Threshold swaps alone go to the copy with the patches.
+  set patched_block [[$patched getChip] getBlock]
+  dict for {name master} $swapped {
+    if {![[$patched_block findInst $name] swapMaster [$patched findMaster $master]]} {
+      error "cannot swap $name to $master"
+    }
+  }
+  odb::write_db $patched $build_dir/eco.odb
 }
-check_antennas -report_file $report_dir/eco_antennas.rpt
-if {![design_is_routed]} {
-  error "nets left unrouted after the ECO"
-}
-write_db $build_dir/eco.odb
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_after.spef
