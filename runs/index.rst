@@ -11,16 +11,17 @@ run2            18c80be    GDS, sign-off       -4.4     -4.4      -8.3  0       
 run3            01103a6    global route        -16      -81       +9.4  0         -     10,582
 run4            f0f3160    detailed route      -7.9     -17       +9.6  0         -     10,542
 run5            7a6aac0    GDS, sign-off       +4.9     0         +1.9  0         0     10,474
-run6            (pending)  detailed route      +1.5     0         +10.0 0         -     10,278
+run6            ccbc16e    GDS, sign-off       +12.2    0         +5.7  0         0     10,197
 ==============  =========  ==================  =======  ========  ====  ========  ====  ==========
 
-run2 and run5 figures are the sign-off command's (extracted, worst setup
-and hold over both corners), area is standard cells and macros, and DRC is
-the router's count. run3, run4 and run6 figures are at global route with
+run2, run5 and run6 figures are the sign-off command's (extracted, worst
+setup and hold over both corners), area is standard cells and macros, and
+DRC is the router's count. run3 and run4 figures are at global route with
 estimated parasitics. run4 carries the activity-gated RTL; its detailed
 route ended with 0 router violations in 5,798 s. run5 took the same design
 from an empty build folder to GDS and a full sign-off (``run5.rst``).
-run6 adds port buffers, a clock buffer for each register file and array
-words mapped one by one in synthesis (``clock_tree.rst``). Records: ``synthesis.rst`` (synth-n4 and the
+run6 adds port buffers, a clock buffer for each register file, array
+words mapped one by one in synthesis and a threshold-swap ECO, and passes
+every check of the sign-off command (``run6.rst``, ``clock_tree.rst``). Records: ``synthesis.rst`` (synth-n4 and the
 candidate count), ``early_constraints.rst`` (early-1),
 ``placement.rst`` (run1), ``mutants.rst``, ``gatesim.rst`` and ``clock_tree.rst`` (run2, run3).

@@ -51,3 +51,61 @@ keeps every footprint and wire::
     input4316 BUFx2_ASAP7_75t_R
   worst slack min 5.74
   worst slack max 12.24
+
+The first sign-off of this run found the router's patches gone: the ECO
+had extracted its database before writing it, and sign-off counted 5,122
+corner-spacing markers on M2 to M5, 11,994 V1 enclosure markers and seven
+database shapes missing from the GDS. The ECO now keeps a second,
+unextracted copy of the routed database and applies threshold swaps to
+it when no wire changes. ``make signoff`` then ran the ECO (129 s),
+finishing, GDS, views, the sign-off command and the own scripts.
+
+Sign-off
+--------
+
+``make signoff`` ended ``SIGNOFF OPEN``: 28 checks passed, and ``record``
+was open because the figures had moved from run2's. ``signoff run
+--record`` wrote them to runs/signoff.csv, and a second full run on the
+same layout ended::
+
+  SIGNOFF PASS sao: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+================================  ============  ============
+Figure                            run5          run6
+================================  ============  ============
+setup slack (SS)                  +4.9 ps       +12.2 ps
+hold slack (FF)                   +1.9 ps       +5.7 ps
+clock-pin slew at TT              84.5 ps       45.3 ps
+port skew (limit 47.15 ps)        47.8 ps       42.4 ps
+ports without a buffer            7             0
+slew misses                       2             0
+rtl: registers that differ        893           0
+cell area                         8,631 µm²     8,354 µm²
+wire length                       264,171 µm    254,785 µm
+IR drop                           1.95%         1.77%
+================================  ============  ============
+
+``rtl`` rests 36 of 32,336 compare points (``u_eval.inner``) on 20,000
+random cycles rather than a proof.
+
+Own scripts
+-----------
+
+Scan shift passes on all eight chains (1,260 flops each), and no control
+output is unknown after reset. SLVT is 13.4% of the cells, 98.9% of the
+flops are behind a clock gate, utilization is 55.99% at the start and
+60.68% at the end, and the flops see 400 to 509 ps of insertion delay at
+SS (skew 109 ps), the register files 368 to 403 ps.
+
+============  ==========  ==========  ========
+Load          Total       Share       Limit
+============  ==========  ==========  ========
+full          15.78 mW    100%
+idle          1.62 mW     10.3%       15%
+partial       7.53 mW     **47.7%**   45%
+============  ==========  ==========  ========
+
+The partial load misses. Its clock network takes 3.54 mW, sequential cells
+2.08 mW and combinational cells 1.90 mW, and the clock network alone
+draws 1.33 mW at idle. The next step is either per-stage gating in the
+RTL or a tree with shorter delay chains at its ungated root.

@@ -8,37 +8,43 @@ CCSAO candidates and their rate-distortion costs to the entropy coder. It is
 one flat ASAP7 macro (`sao_top`) on one 1.06 GHz clock, with three CCSAO
 candidates.
 
-![Routed layout, run6](runs/sao_routed.png)
+![Routed layout, run6 (ccbc16e)](runs/sao_routed.png)
 
 The design is **not signed off**, because partial-load power misses its
 limit. run6 (commit ccbc16e) went from an empty build folder to GDS, views
-and a full `signoff run` in one `make signoff`: every check of the
-sign-off command passes on its layout, and its only open item there is the
-`record` of figures, which run6 has since written. The project's own
-scripts pass except the partial-load power share, 47.8% of full load
-against 45% (run5, not yet measured on run6).
+and a full `signoff run` in one `make signoff`. Every check of the sign-off
+command passes on its layout: that run ended SIGNOFF OPEN only on the
+`record` of figures, which were then written by `signoff run --record`,
+and a second full run on the same layout ended `SIGNOFF PASS sao: 29
+passed`. The project's own scripts pass except the partial-load power
+share, 47.7% of full load against 45%, so the block as a whole is not
+signed off.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Clock at SS with OCV and uncertainty | 943 ps | setup +12.2 ps (SS), hold +5.7 ps (FF), extracted | run6 sign-off |
-| Cycles per CTU, input always valid | at most 9,000 | 8,531 | run6 sign-off bench |
-| Size | about 48,000 cells | 47,254 synthesized, 44,924 logic cells | run6 |
-| Outline for freeze | 3:2 at 56% starting utilization | see below | run6 |
-| SLVT share | at most 28% | 11.8% of 54,990 cells | run5, `make metrics` |
-| Flops behind clock gates | at least 90% | 98.9% (9,968 of 10,080) | run5, `make metrics` |
-| Static IR drop per rail | at most 3% | pass (run5: 1.95%) | run6 sign-off |
-| Idle power | at most 15% of full load | 10.3% (1.66 of 16.06 mW) | run5, `make power` |
-| Partial-load power | at most 45% of full load | **47.8%** (7.67 mW) | run5, `make power` |
-| Routing, DRC, LVS, equivalence, RTL | sign-off | pass, 0 router violations | run6 sign-off |
-| Clock-pin slew, port skew, port buffers | sign-off | pass | run6 sign-off |
-| Scan shift, eight chains | every chain shifts | 8 of 8, 1,260 flops each | run5, `make scan-shift` |
-| Control outputs known after reset | four-state | pass | run5, `make reset-xstate` |
+All figures are from run6 (commit ccbc16e): the sign-off command's or
+those of `make signoff`'s own scripts on the final netlist.
+
+| Target | Specification | Measured |
+|---|---|---|
+| Clock at SS with OCV and uncertainty | 943 ps | setup +12.2 ps (SS), hold +5.7 ps (FF), extracted |
+| Cycles per CTU, input always valid | at most 9,000 | 8,531 |
+| Size | about 48,000 cells | 47,254 synthesized, 44,924 logic cells |
+| SLVT share | at most 28% | 13.4% of 52,847 cells |
+| Utilization | 56% at the start | 55.99% at the start, 60.68% final |
+| Flops behind clock gates | at least 90% | 98.9% (9,968 of 10,080) |
+| Clock insertion, skew (SS) | | 400 to 509 ps at the flops, skew 109 ps; SRAMs 368 to 403 ps |
+| Clock-pin slew at TT, port skew | 60 ps, 47.2 ps | 45.3 ps, 42.4 ps |
+| Static IR drop per rail | at most 3% | 1.77% |
+| Idle power | at most 15% of full load | 10.3% (1.62 of 15.78 mW) |
+| Partial-load power | at most 45% of full load | **47.7%** (7.53 mW) |
+| Routing, DRC, LVS, equivalence, RTL | sign-off | pass, 0 router violations |
+| Scan shift, eight chains | every chain shifts | 8 of 8, 1,260 flops each |
+| Control outputs known after reset | four-state | pass |
 
 Power is that of the standard cells at TT from the testbench's own
-activity on the routed netlist with its SPEF. The register files have
-placeholder power tables and are left out of the shares.
+activity on the routed netlist with its SPEF (`make power`). The register
+files have placeholder power tables and are left out of the shares.
 
 ### Proposed outline for RTL freeze
 
@@ -68,9 +74,9 @@ Each design-review finding has its test or run passing
 
 Open, each in `signoff/pending`:
 
-- `power-partial-pct`: 47.8% of full load against 45%. Nearly half of the
-  partial-load power (3.60 of 7.67 mW) is the clock network, which draws
-  1.38 mW even at idle, because its ungated root carries chains of delay
+- `power-partial-pct`: 47.7% of full load against 45%. Nearly half of the
+  partial-load power (3.54 of 7.53 mW) is the clock network, which draws
+  1.33 mW even at idle, because its ungated root carries chains of delay
   buffers that balance the gated branches.
 - `cells-planned`: the locked size limit is twice the planned cell count.
 
