@@ -170,17 +170,19 @@ reset overrides its enable is mapped to an enable flop that also loads on
 reset, so that it keeps its fine gate. The SRAM clock pins are taken
 off the tree during clock tree synthesis and hung on the register tree with
 their bank's pipeline flops, so a bank's SRAM and its U0 to U2 registers see
-nearly the same clock. For each macro we pick the leaf of its own clock net
-(its coarse gate's output, or ``clk`` for the line buffers) that clocks most
-of its bank's registers among the leaves whose buffer lies within 30 µm of
-the pin, or else the nearest leaf. The macro then gets a BUFx16f of its own
-beside its pins, fed from the net that feeds that leaf's buffer, so it sits
-at the same depth as its registers. Its two clock pins load 50 fF, as much
-as sixty flops, and on a shared leaf they slowed the clock edge of every flop
-there past the 60 ps limit at TT. Where the feeding buffer is more than 30 µm
-away, a second BUFx16f repeats the clock halfway. The channels beside the
-line buffers keep 2 µm over the minimum row width, so that they keep their
-rows and the buffer can stand next to the pins.
+nearly the same clock. Each macro hangs on its own clock net's tree (its
+coarse gate's output, or ``clk`` for the line buffers) at the depth of the
+registers that capture its read data. For a register on a leaf of that
+tree we take the net that feeds the leaf's buffer, and for one behind a
+fine gate the tree net that clocks the gate, which leaves the macro a gate
+and a buffer early, on the safe side for the read path. The macro then
+gets a BUFx16f of its own beside its pins, fed from that net. Its two clock
+pins load 50 fF, as much as sixty flops, and on a shared leaf they slowed
+the clock edge of every flop there past the 60 ps limit at TT. Where the
+feeding buffer is more than 30 µm away, a second BUFx16f repeats the clock
+halfway. The channels beside the line buffers keep 2 µm over the minimum
+row width, so that they keep their rows and the buffer can stand next to
+the pins.
 
 The tree is one tree from the ``clk`` pin, BUFx12f at the root and BUFx4f
 to BUFx12f below, estimated on M5 wires while it is built. The tree builder
