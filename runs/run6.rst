@@ -2,7 +2,10 @@ run6: port buffers, register-file clock buffers and array words by name
 ========================================================================
 
 run6 took the RTL of run5 with four flow changes from an empty build
-folder to GDS and a full sign-off, at eight threads throughout:
+folder to GDS and a full sign-off, at eight threads throughout. The stages
+were run by several ``make`` calls, each rerunning the stages whose scripts
+had changed, so no single call built it all; ``make flow`` at the final
+commit finds nothing to redo. The changes:
 
 - every port gets one buffer in placement, and the repair after global
   routing keeps a 10% slew and load margin;

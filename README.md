@@ -11,8 +11,12 @@ candidates.
 ![Routed layout, run6 (ccbc16e)](runs/sao_routed.png)
 
 The design is **not signed off**, because partial-load power misses its
-limit. run6 (commit ccbc16e) went from an empty build folder to GDS, views
-and a full `signoff run` in one `make signoff`. Every check of the sign-off
+limit. run6 (commit ccbc16e) was built in an empty build folder by several
+`make` calls, each stage rerun as its scripts changed, and its last
+`make signoff` ran the ECO, finishing, GDS, views, the full `signoff run`
+and the own scripts; `make flow` at the final commit finds nothing left to
+redo. A single `make signoff` from a clean checkout has not been run since
+these changes. Every check of the sign-off
 command passes on its layout: that run ended SIGNOFF OPEN only on the
 `record` of figures, which were then written by `signoff run --record`,
 and a second full run on the same layout ended `SIGNOFF PASS sao: 29
