@@ -472,9 +472,58 @@ def analyze_load(args, load, vcd, wires, out):
             raise PowerError(f"{load}: {path} counts {sum(counts)} unannotated drivers but lists {listed.group(1)}")
         unannotated_drivers, drivers = int(loaded.group(1)), int(total.group(1))
         dangling_drivers = sum(counts) - unannotated_drivers
-    return {"power_mw": power, "annotated": annotation["vcd"], "pins": pins,
+    classes = cell_classes(os.path.join(out, load), load)
+    if abs(sum(classes.values()) - power["total"]) > 0.001 * max(power["total"], 1e-6) + 1e-4:
+        raise PowerError(f"{load}: the cell classes add up to {sum(classes.values()):.3f} mW, "
+                         f"the standard cells to {power['total']:.3f} mW")
+    return {"power_mw": power, "classes_mw": classes, "annotated": annotation["vcd"], "pins": pins,
             "unannotated_drivers": unannotated_drivers, "drivers": drivers, "dangling_drivers": dangling_drivers,
             "macro_mw": groups["Macro"]["total"] * 1e3, "seconds": round(seconds, 1)}
+
+
+# Cell classes of the breakdown, by the names that the tools give and the masters
+# The tree builder names its buffers clkbuf_* and its dummy loads clkload*, its latency-balancing
+# buffers delaybuf_* (the flow's delay cells in their place take the names of the chains' last
+# buffers), and the resizer its hold buffers hold*.
+CELL_CLASSES = [
+    ("clock gates", lambda name, master: master.startswith("ICG")),
+    ("flops", lambda name, master: master.startswith(("DFF", "SDF", "DHL", "DLL"))),
+    ("clock tree buffers", lambda name, master: name.startswith(("clkbuf", "clkload"))),
+    ("latency balancing", lambda name, master: name.startswith("delaybuf")),
+    ("hold buffers", lambda name, master: name.startswith("hold")),
+    ("logic and other buffers", lambda name, master: True),
+]
+
+
+def cell_classes(prefix, load):
+    """Standard-cell power in mW by cell class, from the per-cell report of one load."""
+    masters = {}
+    with open(f"{prefix}.masters.txt") as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 2:
+                raise PowerError(f"{load}: unread line in {prefix}.masters.txt: {line.strip()}")
+            masters[fields[0].replace("\\", "")] = fields[1]
+    classes = dict.fromkeys([name for name, _ in CELL_CLASSES], 0.0)
+    cells = 0
+    with open(f"{prefix}.cells.rpt") as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 5 or not re.match(r"^-?[0-9.]+e[-+][0-9]+$", fields[0]):
+                continue
+            name = fields[4].replace("\\", "")
+            if name not in masters:
+                raise PowerError(f"{load}: {name} in {prefix}.cells.rpt has no master")
+            cells += 1
+            if masters[name].startswith("fakeregfile"):
+                continue
+            for class_name, test in CELL_CLASSES:
+                if test(name, masters[name]):
+                    classes[class_name] += float(fields[3]) * 1e3
+                    break
+    if cells != len(masters):
+        raise PowerError(f"{load}: {prefix}.cells.rpt gives {cells} cells of {len(masters)}")
+    return classes
 
 
 def analyze(args):
@@ -580,6 +629,11 @@ def report(args, windows, wires, results):
         lines.append(f"{name:<8} {info['plusargs']:<24} {info['first_cycle']:>11} {info['input_beats']:>12} "
                      f"{info['output_beats']:>13}  {result['annotated']}/{result['pins']} "
                      f"({result['annotated_pct']:.1f}%){source}")
+    names = [load["name"] for load in LOADS if load["name"] in results]
+    lines += ["", "Power by cell class, mW" + " " * 17 + "".join(f"{name:>9}" for name in names)]
+    for class_name, _ in CELL_CLASSES:
+        lines.append(f"{class_name:<40}" + "".join(f"{results[name]['classes_mw'][class_name]:>9.3f}"
+                                                   for name in names))
     lines += ["", "Register files from their placeholder tables, not counted: " + ", ".join(
         f"{name} {results[name]['macro_mw']:.2f} mW" for name in results) + "."]
     lines += ["", "The full-load window is one CTU period of the workload in steady state, from the end of CTU 2",

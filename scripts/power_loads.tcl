@@ -83,4 +83,14 @@ sta::redirect_file_begin $prefix.power.rpt
 report_power -digits 5
 sta::redirect_file_end
 
+# Power of every cell, with its master, for the breakdown by cell class
+set handle [open $prefix.masters.txt w]
+foreach cell [get_cells *] {
+  puts $handle "[get_full_name $cell] [get_property $cell ref_name]"
+}
+close $handle
+sta::redirect_file_begin $prefix.cells.rpt
+report_power -instances [get_cells *] -digits 9
+sta::redirect_file_end
+
 puts "POWER DONE"
