@@ -1,19 +1,20 @@
 # Delay chains of the clock tree in delay cells; sourced by cts.tcl after the tree is built
 #
 # The tree builder balances the shallow branches (the ungated registers, and clock gates with small
-# subtrees) against the deepest gated branch with chains of its root buffer, BUFx12f. On the
-# ungated root those chains switch in every cycle: in run6 they drew 0.86 mW of the 1.62 mW at
-# idle, and 1.13 of the 7.53 mW at partial load. Each chain is rebuilt here from HB delay cells,
-# which give a picosecond of delay for about a twentieth of the power of a BUFx12f (OpenSTA on the
-# LVT Liberty, each cell driving its like), with BUFx2 as the shortest step. The chain's last
-# buffer stays to drive its loads, made smaller where they are few.
+# subtrees) against the deepest gated branch with chains of its root buffer, BUFx12f. On the ungated
+# root those chains switch in every cycle: in run6 they drew 0.86 mW of the 1.62 mW at idle, and
+# 1.13 of the 7.53 mW at partial load. Each chain is rebuilt here from HB delay cells, which give a
+# picosecond of delay for about a twenty-fifth of the power of a BUFx12f (OpenSTA on the LVT
+# Liberty, each cell driving its like), with BUFx2 as the shortest step. The chain's last buffer
+# stays to drive its loads, made smaller where they are few.
 #
 # A new chain is first sized from the cells' slow-corner delays, then trimmed one step a round at
 # its end, with fresh wire estimates, until its delay from the clock port is within 4 ps of the old
-# one's. Chains nearer the port are trimmed first, since a chain's error carries on to the chains
-# below it. The delay cells are slower against a buffer at the slow corner than at the fast one
-# (3.9 against 3.6 times a BUFx12f), so a chain is matched on the mean of its errors at the two
-# corners. The report lists every chain's delay at both corners, before and after.
+# one's, or as near as the shortest step allows. Chains nearer the port are trimmed first, since a
+# chain's error carries on to the chains below it. The delay cells are slower against a buffer at
+# the slow corner than at the fast one (3.9 against 3.6 times a BUFx12f), so a chain is matched on
+# the mean of its errors at the two corners. The report lists every chain's delay at both corners,
+# before and after.
 
 # Delay cells from the shortest, with the slow-corner delay of each driving its like (OpenSTA,
 # SS Liberty, 1 fF load)

@@ -1,0 +1,101 @@
+Latency-balancing chains and the partial-load power
+===================================================
+
+Tree-stage trials on run6's placement (``placed.odb`` of commit ccbc16e,
+byte for byte the one that run7 placed again from an empty build folder),
+each running ``flow/cts.tcl`` of its variant to the end of its setup and
+hold repair, at four threads.
+
+What run6 showed
+----------------
+
+run6 missed the partial-load limit: 7.53 mW, 47.7% of the 15.78 mW full
+load, against 45%. The power script's breakdown by cell class (added for
+this, ``scripts/power_loads.py``), run again on run6's routed netlist,
+SPEF and simulated activity, gives in mW:
+
+=====================.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Chains
+     - Before repair, WNS / hold ps
+     - After repair, WNS / hold ps
+     - Hold buffers
+     - Area µm²
+     - Partial, idle %
+   * - t0
+     - as built (run6)
+     - −95 / −87
+     - +0.4 / +6.7
+     - 612
+     - 10,271
+     - 47.6, 10.2
+   * - t1
+     - ``-delay_buffer_derate 0``
+     - −95 / −87
+     - +0.4 / +6.7
+     - 612
+     - 10,271
+     - as t0
+   * - t2
+     - ``-no_insertion_delay``: no chains
+     - −210 / −148
+     - −18.6 / +7.0
+     - 767
+     - 10,263
+     - not run
+   * - t3
+     - chains on the ungated root taken out, BUFx2 elsewhere
+     - −257 / −216
+     - −47.2 / +8.7
+     - 1,690
+     - 10,209
+     - not run
+   * - t4
+     - BUFx2 chains, matched chain by chain at SS
+     - −161 / −143
+     - +1.8 / +7.7
+     - 968
+     - 10,237
+     - 45.2, 6.7
+   * - t5
+     - HB chains, matched chain by chain at SS
+     - −148 / −132
+     - +1.6 / +4.0
+     - 1,692
+     - 10,209
+     - 44.9, 6.3
+   * - t6
+     - HB chains, matched on the delay from the clock port, mean of SS and FF, nearest the port first
+     - −127 / −106
+     - +3.6 / +5.5
+     - 1,803
+     - 10,217
+     - 44.8, 6.3
+
+- t1: the derate does not reach this balancer; the run was identical.
+- t2 and t3: without the chains the ungated registers (the decision's
+  control, the gate enables) are clocked about 300 ps before the gated
+  ones, and setup repair could not make up the paths from gated to
+  ungated registers.
+- t4 and t5 matched each chain's own delay, but chains sit one below the
+  other on the root (seven on the path to the decision's fine gates), so
+  their errors add up along the path.
+- t6 is what ``flow/delay_chains.tcl`` now does: 122 buffers out, 42
+  delay cells in, after 42 rounds of trimming; the largest remaining
+  error from the port is 17.5 ps (a chain of two BUFx12f, which the
+  shortest step of about 25 ps in place cannot match closer).
+  ``cts_delay_chains.rpt`` lists every chain.
+
+The hold buffers rose from 612 to 1,803, yet cost 0.20 mW at full load
+against 0.23 in t0, since most sit on paths that seldom switch; the
+standard-cell area fell, since 122 BUFx12f left.
+
+Decision
+--------
+
+t6 went into the flow (``flow/delay_chains.tcl``, sourced by the tree
+stage). Its estimate lies 0.2 points under the limit, within the spread
+between an estimate and a routed result, so only the routed run decides.
+See run8.
