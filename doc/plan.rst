@@ -186,15 +186,10 @@ the pins.
 
 The tree is one tree from the ``clk`` pin, BUFx12f at the root and BUFx4f
 to BUFx12f below, estimated on M5 wires while it is built. The tree builder
-balances the branches behind two levels of gates with chains of BUFx12f
-near the root, so the insertion delay is about 500 ps at SS. On the ungated
-root those chains switch in every cycle at any load, so the flow rebuilds
-each chain from HB delay cells (BUFx2 as the shortest step) to the same
-delay from the clock port, on the mean of the slow and fast corners
-(``flow/delay_chains.tcl``; the record "Latency-balancing chains and the
-partial-load power" in ``runs/``). Setup and hold are then repaired at the
-slow and fast corners together, hold with a 10 ps margin and the HB delay
-cells.
+balances the branches behind two levels of gates with delay buffers near the
+root, so the insertion delay is about 500 ps at SS. Setup and hold are then
+repaired at the slow and fast corners together, hold with a 10 ps margin and
+the HB delay cells.
 
 Operand isolation holds the inputs of disabled CCSAO classifiers, idle bank
 adders and the idle decision datapath. The edge statistics keep each

@@ -217,13 +217,7 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $constraint_dir/sao_flow.sdc
 estimate_parasitics -placement
-
-# Latency-balancing chains in delay cells, matched to the old chains' delay at both corners
-source $flow_dir/delay_chains.tcl
-rebuild_delay_chains $block $report_dir/cts_delay_chains.rpt
-
 detailed_placement
-estimate_parasitics -placement
 
 utl::teeFileBegin $report_dir/cts_tree.rpt
 report_clock_skew -setup

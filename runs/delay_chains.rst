@@ -82,11 +82,11 @@ SPEF and simulated activity, gives in mW:
 - t4 and t5 matched each chain's own delay, but chains sit one below the
   other on the root (seven on the path to the decision's fine gates), so
   their errors add up along the path.
-- t6 is what ``flow/delay_chains.tcl`` now does: 122 buffers out, 42
+- t6 is what ``flow/delay_chains.tcl`` of commit 3af9d7d did: 122 buffers out, 42
   delay cells in, after 42 rounds of trimming; the largest remaining
   error from the port is 17.5 ps (a chain of two BUFx12f, which the
   shortest step of about 25 ps in place cannot match closer).
-  ``cts_delay_chains.rpt`` lists every chain.
+  Its report listed every chain.
 
 The hold buffers rose from 612 to 1,803, yet cost 0.20 mW at full load
 against 0.23 in t0, since most sit on paths that seldom switch; the
@@ -95,7 +95,14 @@ standard-cell area fell, since 122 BUFx12f left.
 Decision
 --------
 
-t6 went into the flow (``flow/delay_chains.tcl``, sourced by the tree
-stage). Its estimate lies 0.2 points under the limit, within the spread
-between an estimate and a routed result, so only the routed run decides.
-See run8.
+t6 went into the flow as ``flow/delay_chains.tcl`` (commit 3af9d7d) and
+run8 took it to detailed routing. There the chains ran about 100 ps faster
+at SS than the tree stage's placement wire estimate had said, since an HB
+cell's delay follows its load and the estimate's load was too high. The
+extracted layout missed setup by 14.1 ps and hold by 25.8 ps, and the ECO
+crashed in OpenSTA (run8's record). With run6's activity on run8's routed
+wires, the partial load read 44.9% and idle 6.3%.
+
+The flow went back to the tree builder's own chains, as in run7, so the
+partial-load miss stands at 47.7%. The method stays in commit 3af9d7d; it
+needs its chains matched on wires closer to the routed ones.

@@ -1,23 +1,24 @@
 Runs
 ====
 
-==============  =========  ==================  =======  ========  ====  ========  ====  ==========
-Run             Commit     Stage reached       WNS ps   TNS ps    Hold  Overflow  DRC   Area µm²
-==============  =========  ==================  =======  ========  ====  ========  ====  ==========
-synth-n4        e180291    synthesis           -        -         -     -         -     -
-early-1         a640042    global placement    -        -         -     -         -     -
-run1            d550199    detailed placement  0        0         -     -         -     9,782
-run2            18c80be    GDS, sign-off       -4.4     -4.4      -8.3  0         0     10,950
-run3            01103a6    global route        -16      -81       +9.4  0         -     10,582
-run4            f0f3160    detailed route      -7.9     -17       +9.6  0         -     10,542
-run5            7a6aac0    GDS, sign-off       +4.9     0         +1.9  0         0     10,474
-run6            ccbc16e    GDS, sign-off       +12.2    0         +5.7  0         0     10,197
-run7            3d659b0    GDS, sign-off       +10.8    0         +5.7  0         0     10,197
-trees t0-t6     3af9d7d    clock tree          +3.6     0         +5.5  -         -     10,217
-==============  =========  ==================  =======  ========  ====  ========  ====  ==========
+===========  =======  ==================  ======  ======  =======  ========  ===  ========
+Run          Commit   Stage reached       WNS ps  TNS ps  Hold ps  Overflow  DRC  Area µm²
+===========  =======  ==================  ======  ======  =======  ========  ===  ========
+synth-n4     e180291  synthesis           -       -       -        -         -    -
+early-1      a640042  global placement    -       -       -        -         -    -
+run1         d550199  detailed placement  0       0       -        -         -    9,782
+run2         18c80be  GDS, sign-off       -4.4    -4.4    -8.3     0         0    10,950
+run3         01103a6  global route        -16     -81     +9.4     0         -    10,582
+run4         f0f3160  detailed route      -7.9    -17     +9.6     0         -    10,542
+run5         7a6aac0  GDS, sign-off       +4.9    0       +1.9     0         0    10,474
+run6         ccbc16e  GDS, sign-off       +12.2   0       +5.7     0         0    10,197
+run7         3d659b0  GDS, sign-off       +10.8   0       +5.7     0         0    10,197
+trees t0-t6  3af9d7d  clock tree          +3.6    0       +5.5     -         -    10,217
+run8         3af9d7d  detailed route      -14.1   -14.1   -25.8    0         0    10,225
+===========  =======  ==================  ======  ======  =======  ========  ===  ========
 
-run2, run5, run6 and run7 figures are the sign-off command's (extracted, worst
-setup and hold over both corners), area is standard cells and macros, and
+run2, run5, run6 and run7 figures are the sign-off command's (extracted,
+worst setup and hold over both corners), area is standard cells and macros, and
 DRC is the router's count. run3 and run4 figures are at global route with
 estimated parasitics. run4 carries the activity-gated RTL; its detailed
 route ended with 0 router violations in 5,798 s. run5 took the same design
@@ -27,7 +28,9 @@ words mapped one by one in synthesis and a threshold-swap ECO, and passes
 every check of the sign-off command (``run6.rst``, ``clock_tree.rst``).
 run7 is one ``make signoff`` of run6's commit from a clean checkout
 (``run7.rst``). The tree-stage trials t0 to t6 ran on run6's placement;
-their row gives t6, the variant that the flow took
-(``delay_chains.rst``). Records: ``synthesis.rst`` (synth-n4 and the
+their row gives t6, the variant that run8 took to detailed routing
+(``delay_chains.rst``). run8's figures are the ECO's extraction of its
+routed database, with the area at global route; its ECO crashed, and the
+flow went back to run7's tree (``run8.rst``). Records: ``synthesis.rst`` (synth-n4 and the
 candidate count), ``early_constraints.rst`` (early-1),
 ``placement.rst`` (run1), ``mutants.rst``, ``gatesim.rst`` and ``clock_tree.rst`` (run2, run3).
