@@ -7,11 +7,13 @@ listed below with the fix made in the plan and the test or run that covers
 it. A second reading of the plan and the requirements added case S1.
 
 Every test and run named below has passed. The bench runs pass on the RTL
-and, in the sign-off gate simulation of run6, on the synthesized and the
-routed netlist from random and all-ones starts (R3). In the same sign-off
-run the routed layout met setup (+12.2 ps at SS) and hold (+5.7 ps at FF)
-with extracted parasitics (R4), and the static drop was 1.77% of the supply
-(R11). The record of that run is runs/run6.rst.
+and, in the sign-off gate simulation of run7 (one ``make signoff`` from a
+clean checkout), on the synthesized and the routed netlist from random and
+all-ones starts (R3). In the same sign-off run the routed layout met setup
+(+10.8 ps at SS) and hold (+5.7 ps at FF) with extracted parasitics (R4),
+and the static drop was 1.77% of the supply (R11). The records of that run
+and of run6, which passed the same checks, are runs/run7.rst and
+runs/run6.rst.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +68,7 @@ with extracted parasitics (R4), and the static drop was 1.77% of the supply
        The decision pipeline is cut to that.
      - Placed timing at SS with scan flops, clock gates, OCV and
        uncertainty, worst path per unit (runs/placement.rst), and the
-       routed sign-off timing of run6.
+       routed sign-off timing of run6 and run7.
    * - R5
      - The line-buffer pins would face the core boundary in R0.
      - minor

@@ -8,37 +8,34 @@ CCSAO candidates and their rate-distortion costs to the entropy coder. It is
 one flat ASAP7 macro (`sao_top`) on one 1.06 GHz clock, with three CCSAO
 candidates.
 
-![Routed layout, run6 (ccbc16e)](runs/sao_routed.png)
+![Routed layout, run7 (3d659b0)](runs/sao_routed.png)
 
 The design is **not signed off**, because partial-load power misses its
-limit. run6 (commit ccbc16e) was built in an empty build folder by several
-`make` calls, each stage rerun as its scripts changed, and its last
-`make signoff` ran the ECO, finishing, GDS, views, the full `signoff run`
-and the own scripts; `make flow` at the final commit finds nothing left to
-redo. A single `make signoff` from a clean checkout has not been run since
-these changes. Every check of the sign-off
-command passes on its layout: that run ended SIGNOFF OPEN only on the
-`record` of figures, which were then written by `signoff run --record`,
-and a second full run on the same layout ended `SIGNOFF PASS sao: 29
-passed`. The project's own scripts pass except the partial-load power
-share, 47.7% of full load against 45%, so the block as a whole is not
-signed off.
+limit. run7 is one `make signoff NUM_CORES=8` of commit 3d659b0 from a
+fresh clone with an empty build folder: synthesis to GDS and views, the
+full `signoff run` in both modes and at both corners, and the project's
+own scripts. The sign-off command ended `SIGNOFF PASS sao: 29 passed`.
+The own scripts passed except the partial-load power share, 47.7% of full
+load against 45%, so `make signoff` ended with an error and the block as
+a whole is not signed off. Later commits change records, documents and
+the power report's layout (a breakdown by cell class), not the design or
+the flow.
 
 ## Targets and results
 
-All figures are from run6 (commit ccbc16e): the sign-off command's or
+All figures are from run7 (commit 3d659b0): the sign-off command's or
 those of `make signoff`'s own scripts on the final netlist.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Clock at SS with OCV and uncertainty | 943 ps | setup +12.2 ps (SS), hold +5.7 ps (FF), extracted |
+| Clock at SS with OCV and uncertainty | 943 ps | setup +10.8 ps (SS), hold +5.7 ps (FF), extracted |
 | Cycles per CTU, input always valid | at most 9,000 | 8,531 |
-| Size | about 48,000 cells | 47,254 synthesized, 44,924 logic cells |
+| Size | about 48,000 cells | 47,246 synthesized, 44,924 logic cells |
 | SLVT share | at most 28% | 13.4% of 52,847 cells |
 | Utilization | 56% at the start | 55.99% at the start, 60.68% final |
 | Flops behind clock gates | at least 90% | 98.9% (9,968 of 10,080) |
-| Clock insertion, skew (SS) | | 400 to 509 ps at the flops, skew 109 ps; SRAMs 368 to 403 ps |
-| Clock-pin slew at TT, port skew | 60 ps, 47.2 ps | 45.3 ps, 42.4 ps |
+| Clock insertion, skew (SS) | | 400 to 510 ps at the flops, skew 109 ps; SRAMs 369 to 403 ps |
+| Clock-pin slew at TT, port skew | 60 ps, 47.2 ps | 46.1 ps, 40.7 ps |
 | Static IR drop per rail | at most 3% | 1.77% |
 | Idle power | at most 15% of full load | 10.3% (1.62 of 15.78 mW) |
 | Partial-load power | at most 45% of full load | **47.7%** (7.53 mW) |
@@ -52,9 +49,9 @@ files have placeholder power tables and are left out of the shares.
 
 ### Proposed outline for RTL freeze
 
-From the scan-inserted netlist of the final RTL and flow (run6, 47,254
-cells) plus the eight register files, at a 3:2 core and 56% starting
-utilization:
+From the scan-inserted netlist of the final RTL and flow (run7, 47,246
+cells as the sign-off's size check counts them) plus the eight register
+files, at a 3:2 core and 56% starting utilization:
 
 | | Width | Height | Area |
 |---|---|---|---|
@@ -69,25 +66,30 @@ has eight register files, and the outline holds those eight.
 Closed: specification, reference model, full-size RTL, testbench, coverage
 (100% of lines, 99.8% of branches), mutants (90% over all modules, 75% in
 control logic), constraints by mode, the flow from synthesis to GDS with
-scan, clock tree, ECO and views, and every check of the sign-off command
-on run6: setup and hold, clocks, electrical, DRC, LVS, routing,
-equivalence, RTL comparison, crossings, IR drop and the gate-level runs.
-Scan shift, reset four-state, idle power, SLVT share and gated flops pass.
-Each design-review finding has its test or run passing
-(doc/design_review.rst).
+scan, clock tree, ECO and views, one `make signoff` from a clean checkout,
+and every check of the sign-off command on run7: setup and hold, clocks,
+electrical, DRC, LVS, routing, equivalence, RTL comparison, crossings, IR
+drop and the gate-level runs. Scan shift, reset four-state, idle power,
+SLVT share and gated flops pass. Each design-review finding has its test
+or run passing (doc/design_review.rst).
 
 Open, each in `signoff/pending`:
 
-- `power-partial-pct`: 47.7% of full load against 45%. Nearly half of the
-  partial-load power (3.54 of 7.53 mW) is the clock network, which draws
-  1.33 mW even at idle, because its ungated root carries chains of delay
-  buffers that balance the gated branches.
+- `power-partial-pct`: 47.7% of full load against 45%. The tree builder
+  balances the shallow clock branches with chains of 181 BUFx12f, and
+  those on the ungated root draw 0.86 mW at any load (the power report's
+  breakdown by cell class). Rebuilding the chains from delay cells took
+  the partial load to 44.9% on routed wires, but the chains then ran about
+  100 ps faster than the tree stage had matched them to, the layout missed
+  setup and hold, and the flow went back to the tree builder's chains
+  (runs/delay_chains.rst, runs/run8.rst).
 - `cells-planned`: the locked size limit is twice the planned cell count.
 
 The ECO stage mends hold by threshold swaps, which change no wire. A
 repair that needs new cells routes every signal again, because detailed
-routing did not keep the untouched nets' wires (runs/run5.rst); that path
-has not been run to the end.
+routing did not keep the untouched nets' wires (runs/run5.rst). On run8's
+layout the ECO stopped inside OpenSTA during the threshold-swap search
+(an assertion in its edge table); it ran to the end on run7's.
 
 ## Building and testing
 
