@@ -15,6 +15,7 @@ run6         ccbc16e  GDS, sign-off       +12.2   0       +5.7     0         0  
 run7         3d659b0  GDS, sign-off       +10.8   0       +5.7     0         0    10,197
 trees t0-t6  3af9d7d  clock tree          +3.6    0       +5.5     -         -    10,217
 run8         3af9d7d  detailed route      -14.1   -14.1   -25.8    0         0    10,225
+eco-m15      3d659b0  ECO reroute         -0.25   -0.25   +12.5    -         0    10,410
 ===========  =======  ==================  ======  ======  =======  ========  ===  ========
 
 run2, run5, run6 and run7 figures are the sign-off command's (extracted,
@@ -31,6 +32,8 @@ run7 is one ``make signoff`` of run6's commit from a clean checkout
 their row gives t6, the variant that run8 took to detailed routing
 (``delay_chains.rst``). run8's figures are the ECO's extraction of its
 routed database, with the area at global route; its ECO crashed, and the
-flow went back to run7's tree (``run8.rst``). Records: ``synthesis.rst`` (synth-n4 and the
+flow went back to run7's tree (``run8.rst``). eco-m15 ran the ECO's
+full reroute on run7's routed database with a 15 ps hold margin
+(``eco_reroute.rst``). Records: ``synthesis.rst`` (synth-n4 and the
 candidate count), ``early_constraints.rst`` (early-1),
 ``placement.rst`` (run1), ``mutants.rst``, ``gatesim.rst`` and ``clock_tree.rst`` (run2, run3).

@@ -87,9 +87,12 @@ Open, each in `signoff/pending`:
 
 The ECO stage mends hold by threshold swaps, which change no wire. A
 repair that needs new cells routes every signal again, because detailed
-routing did not keep the untouched nets' wires (runs/run5.rst). On run8's
-layout the ECO stopped inside OpenSTA during the threshold-swap search
-(an assertion in its edge table); it ran to the end on run7's.
+routing did not keep the untouched nets' wires (runs/run5.rst). That path
+ran to the end once, on run7's routed database with the hold margin raised
+to 15 ps: 995 hold buffers, a full detailed route in 83 minutes with 0
+violations, setup then -0.25 ps (runs/eco_reroute.rst). On run8's layout
+the ECO stopped inside OpenSTA during the threshold-swap search (an
+assertion in its edge table); it ran to the end on run7's.
 
 ## Building and testing
 
@@ -107,7 +110,7 @@ KLayout, Python 3 with pytest, and the ASAP7 platform under `$FLOW_HOME`.
 | `make flow` | synthesis to GDS and Liberty views, one checkpoint per stage under `build/sao/` |
 | `make signoff` | the flow, the full `signoff run`, then the own scripts below; fails if either fails |
 | `make scan-shift`, `make reset-xstate` | scan shift through all eight chains, four-state reset (Icarus) |
-| `make power` | standard-cell power at TT for full, idle and partial load |
+| `make power` | standard-cell power at TT for full, idle and partial load, with a breakdown by cell class |
 | `make metrics` | SLVT share, utilization, insertion delay and skew, gated flops |
 | `make clock-report`, `make layout-image` | clock-pin slew and port-register arrival by corner; the layout picture |
 | `make ci-flow` | the flow through global placement with the constraint, grid and floorplan checks |
