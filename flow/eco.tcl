@@ -1,11 +1,7 @@
-# Timing ECO on the routed sao_top: hold by threshold swaps, then repair on extracted parasitics
-# and a new detailed route if that repair touches any net
+# Timing ECO on the routed sao_top: threshold swaps for setup, slew and hold, then repair on
+# extracted parasitics and an incremental detailed route if that repair touches any net
 source [file join [file dirname [info script]] load_corners.tcl]
 read_db $build_dir/route.odb
-# Extraction drops the router's patches from the database it reads, so a second copy keeps them
-# for the case where the ECO changes no wire.
-set patched [odb::dbDatabase_create]
-odb::read_db $patched $build_dir/route.odb
 source $flow_dir/rc.tcl
 set ::clock_tree_built 1
 read_sdc $constraint_dir/sao_flow.sdc
@@ -15,19 +11,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set report_dir $build_dir/reports
 file mkdir $report_dir
 set block [ord::get_db_block]
-set routed_masters {}
-foreach inst [$block getInsts] {
-  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
-}
 
 # Extracted parasitics, one set for both corners
-# The extraction corner is not one of the timing corners, so its parasitics reach the timer only
-# through a SPEF read at each corner.
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_before.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/eco_before.spef
+  read_spef -corner $corner $build_dir/route.spef
 }
 utl::teeFileBegin $report_dir/eco_before.rpt
 report_tns
@@ -211,53 +198,39 @@ dict for {name net} $touched {
 puts "nets touched by the ECO: [dict size $touched]"
 global_route -end_incremental -allow_congestion
 
-# Touched nets first, around the wires that stand
-# If that route fails or leaves violations, every signal wire is removed and routed again along
-# the new guides, which costs a full detailed route.
-proc drc_count {report} {
-  if {![file exists $report]} {
-    return -1
-  }
-  set handle [open $report]
-  set count [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-  return $count
-}
+# Touched nets only, around the wires that stand
+# A net that keeps its wires is left alone in the incremental rip-up mode, so one such pass over
+# the die routes the touched nets, and passes in the marker rip-up mode then clear what remains
+# near the markers. The router's own schedule would sweep the whole die three times (about 40
+# minutes a sweep here) whenever the first pass leaves a marker. The step arguments are the
+# router's: clip size, offset, maze iterations, DRC, marker and fixed-shape costs, decay, rip-up
+# mode (0 markers, 3 incremental) and whether to follow the guides.
 if {[dict size $touched]} {
-  set violations -1
-  if {[catch {detailed_route -output_drc $report_dir/eco_drc_touched.rpt -or_seed 42 -verbose 1} message]} {
-    puts "routing the touched nets stopped: $message"
-  } else {
-    set violations [drc_count $report_dir/eco_drc_touched.rpt]
-    puts "violations after routing the touched nets: $violations"
+  detailed_route -single_step_dr -output_drc $report_dir/eco_drc.rpt -or_seed 42 -verbose 1
+  drt::step_dr 7 0 3 8 0 8 0.95 3 1
+  set violations [drt::detailed_route_num_drvs]
+  puts "violations after the incremental pass: $violations"
+  set offsets {-2 -5 0 -1 -3 -4 -6}
+  for {set pass 0} {$violations > 0 && $pass < 28} {incr pass} {
+    set cost [expr {$pass < 14 ? 8 : 32}]
+    drt::step_dr 7 [lindex $offsets [expr {$pass % 7}]] 8 $cost 32 $cost 0.95 0 0
+    set violations [drt::detailed_route_num_drvs]
+    puts "violations after marker pass [expr {$pass + 1}]: $violations"
   }
-  if {$violations != 0 || ![design_is_routed]} {
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    detailed_route -output_drc $report_dir/eco_drc.rpt -or_seed 42 -verbose 1
-  }
+  drt::step_end
   check_antennas -report_file $report_dir/eco_antennas.rpt
+  if {$violations > 0} {
+    error "ECO route left $violations violations"
+  }
   if {![design_is_routed]} {
     error "nets left unrouted after the ECO"
   }
-  write_db $build_dir/eco.odb
-} else {
-  # Threshold swaps alone go to the copy with the patches.
-  set patched_block [[$patched getChip] getBlock]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[dict get $routed_masters $name] eq $master} continue
-    if {![[$patched_block findInst $name] swapMaster [$patched findMaster $master]]} {
-      error "cannot swap $name to $master"
-    }
-  }
-  odb::write_db $patched $build_dir/eco.odb
 }
 
+# Written ahead of extraction, which drops the router's patches
+write_db $build_dir/eco.odb
+
+define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_after.spef
 foreach corner {slow fast} {
