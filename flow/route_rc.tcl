@@ -1,8 +1,7 @@
 # Extracted parasitics of the routed sao_top, for the ECO
 # Extraction drops the router's patches from the database that it reads, so it runs in a session
 # of its own and the ECO reads the routed database untouched.
-source [file join [file dirname [info script]] settings.tcl]
-set_thread_count $thread_count
+source [file join [file dirname [info script]] load_corners.tcl]
 read_db $build_dir/route.odb
 source $flow_dir/rc.tcl
 define_process_corner -ext_model_index 0 typical
