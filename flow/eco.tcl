@@ -196,6 +196,32 @@ dict for {name net} $touched {
   }
 }
 puts "nets touched by the ECO: [dict size $touched]"
+
+# Neighbours' pins
+# A new cell can take the access point of a neighbour's pin, and the router then stops with
+# DRT-1231 on that pin although its net was not touched. Pin access is worked out again here, and
+# every net with a pin left without an access point loses its wires as well.
+if {[dict size $touched]} {
+  pin_access
+  set blocked {}
+  foreach inst [$block getInsts] {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+      if {![llength [$term getPrefAccessPoints]]} {
+        dict set blocked [$net getName] $net
+        puts "no access point: [$inst getName]/[[$term getMTerm] getName]"
+      }
+    }
+  }
+  dict for {name net} $blocked {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched $name $net
+  }
+  puts "nets rerouted for their neighbours' pins: [dict size $blocked]"
+}
 global_route -end_incremental -allow_congestion
 
 # Touched nets only, around the wires that stand
@@ -206,7 +232,7 @@ global_route -end_incremental -allow_congestion
 # router's: clip size, offset, maze iterations, DRC, marker and fixed-shape costs, decay, rip-up
 # mode (0 markers, 3 incremental) and whether to follow the guides.
 if {[dict size $touched]} {
-  detailed_route -single_step_dr -output_drc $report_dir/eco_drc.rpt -or_seed 42 -verbose 1
+  detailed_route -single_step_dr -no_pin_access -output_drc $report_dir/eco_drc.rpt -or_seed 42 -verbose 1
   drt::step_dr 7 0 3 8 0 8 0.95 3 1
   set violations [drt::detailed_route_num_drvs]
   puts "violations after the incremental pass: $violations"
