@@ -41,10 +41,14 @@ class Proof:
     copies: list = field(default_factory=list)
     top: str = "sao_top"
     cuts: list = field(default_factory=list)
+    # Internal nets made ports of the flattened design for the wrapper, as {port: net}
+    probes: dict = field(default_factory=dict)
     wrapper: str = ""
     defines: list = field(default_factory=list)
     gate: bool = True
     method: str = "dprove"
+    # Depth of the first bounded search; a whole-design difference lies past the post-reset clear
+    frames: int = BMC_FRAMES
     expect: str = "proved"
     seconds: int = 3600
     group: str = "proofs"
@@ -74,6 +78,19 @@ WINDOW_BIT39 = dict(
                        "          .propagate_low")])],
     top="sao_select", wrapper="select_equiv.sv")
 
+EDGE_READ_HOLD = dict(
+    edits=[Edit("sao_edge_stats.sv",
+                "    if (reading) begin\n      read_sum <= class_sum;\n      read_count <= class_count;\n    end\n",
+                "    read_sum <= class_sum;\n    if (reading) begin\n      read_count <= class_count;\n    end\n")],
+    top="sao_edge_stats", wrapper="edge_read_equiv.sv")
+
+SELECT_CR_BAND = dict(
+    edits=[Edit("sao_select.sv", "          luma_band_cost <= window_cost;\n",
+                "          luma_band_cost <= window_cost;\n          cr_band_cost <= window_cost;\n")],
+    probes={"probe_window_valid": "u_window.best_valid", "probe_window_group": "u_window.best_group",
+            "probe_finish_stage": "finish_stage"},
+    top="sao_select", wrapper="select_band_equiv.sv")
+
 # Units cut out of a whole-design proof, as patterns of the per-instance module names. A cut unit's
 # inputs are compared like outputs and its outputs are shared by both designs, so a cut is sound
 # wherever the mutant is not inside it.
@@ -81,13 +98,72 @@ LANES = ["ccsao_lane$*"]
 STATISTICS = ["sao_bin_bank$*", "sao_edge_stats$*", "sao_classifier$*"]
 EVALUATION = ["sao_class_eval$*", "sao_select$*", "sao_ccsao_select$*"]
 
+# The classifier twice, the second behind the mutant's clock gate, so that one design shows both
+CLASSIFIER_NAMES = ["luma_band_valid", "luma_band_index", "luma_band_error", "luma_edge_valid",
+                    "luma_edge_category", "luma_edge_error", "chroma_band_valid", "chroma_band_component",
+                    "chroma_band_index", "chroma_band_error", "chroma_edge_valid", "chroma_edge_component",
+                    "chroma_edge_category", "chroma_edge_error"]
+CLASSIFIER_TWIN = "\n".join(
+    ["", "  // Mutant classifier"]
+    + [f"  logic [$bits({name})-1:0] twin_{name};" for name in CLASSIFIER_NAMES]
+    + ["  logic twin_classifier_clk;", "",
+       "  sao_clock_gate u_cg_twin_classifier (", "    .clk         (clk),",
+       "    .enable      (gate_classifier_mutant),", "    .test_enable (scan_en),",
+       "    .gated_clk   (twin_classifier_clk)", "  );", "",
+       "  sao_classifier u_twin_classifier (", "    .clk                       (twin_classifier_clk),",
+       "    .reset                     (reset[RESET_CLASSIFIER]),"]
+    + [f"    .{name} ({name})," for name in
+       ["band_luma_valid", "band_luma_reconstructed", "band_luma_original", "band_chroma_valid",
+        "band_chroma_component", "band_chroma_reconstructed", "band_chroma_original", "edge_luma_count",
+        "edge_luma_centre", "edge_luma_original", "edge_luma_neighbour", "edge_chroma_count",
+        "edge_chroma_component", "edge_chroma_centre", "edge_chroma_original", "edge_chroma_neighbour"]]
+    + [f"    .{name} (twin_{name})," for name in CLASSIFIER_NAMES[:-1]]
+    + [f"    .{CLASSIFIER_NAMES[-1]} (twin_{CLASSIFIER_NAMES[-1]})", "  );", "", ""])
+
+CLASSIFIER_GATE = dict(
+    edits=[Edit("sao_decision.sv", "  output logic                         gate_classifier,\n",
+                "  output logic                         gate_classifier,\n"
+                "  output logic                         gate_classifier_mutant,\n"),
+           Edit("sao_decision.sv", "      gate_classifier <= 1'b1;\n",
+                "      gate_classifier <= 1'b1;\n      gate_classifier_mutant <= 1'b1;\n"),
+           Edit("sao_decision.sv",
+                "      gate_classifier <= clear_next | ((luma_enable | chroma_enable) & (active_next | classifier_active));\n",
+                "      gate_classifier <= clear_next | ((luma_enable | chroma_enable) & (active_next | classifier_active));\n"
+                "      gate_classifier_mutant <= ~clear_next"
+                " | ((luma_enable | chroma_enable) & (active_next | classifier_active));\n"),
+           Edit("sao_top.sv", "  logic                       gate_classifier;\n",
+                "  logic                       gate_classifier;\n  logic                       gate_classifier_mutant;\n"),
+           Edit("sao_top.sv", "    .gate_classifier       (gate_classifier),\n",
+                "    .gate_classifier       (gate_classifier),\n    .gate_classifier_mutant (gate_classifier_mutant),\n"),
+           Edit("sao_top.sv", "  // Edge statistics\n", CLASSIFIER_TWIN + "  // Edge statistics\n")],
+    cuts=LANES + ["sao_bin_bank$*", "sao_edge_stats$*"],
+    probes={**{f"probe_{name}": f"{name}" for name in CLASSIFIER_NAMES},
+            **{f"probe_twin_{name}": f"twin_{name}" for name in CLASSIFIER_NAMES},
+            "probe_gate_edge_stats": "gate_edge_stats", "probe_gate_band_luma": "gate_band_luma",
+            "probe_gate_band_chroma": "gate_band_chroma", "probe_active_enable": "active_enable"},
+    wrapper="classifier_gate_agree.sv", gate=False)
+
+EDGE_READ_SAMPLED = dict(
+    cuts=LANES + ["sao_bin_bank$*", "sao_classifier$*", "sao_select$*", "sao_ccsao_select$*"],
+    probes={"probe_request_valid": "u_decision.request_valid",
+            "probe_request_source": "u_decision.request_source",
+            "probe_read_valid_out": "u_edge_stats.read_valid_out"},
+    wrapper="edge_read_sampled.sv", gate=False)
+
+SELECT_BAND_ORDER = dict(
+    cuts=LANES + STATISTICS + ["sao_ccsao_select$*"],
+    probes={"probe_datapath_gate": "u_decision.gate_datapath",
+            "probe_window_valid": "u_decision.u_select.u_window.best_valid",
+            "probe_window_group": "u_decision.u_select.u_window.best_group",
+            "probe_finish_stage": "u_decision.u_select.finish_stage",
+            "probe_active_enable": "u_ingest.active_enable"},
+    wrapper="select_band_order.sv", gate=False)
+
 PROOFS = {
     # Survivors of the mutant draw
     "select-cr-band": Proof(
         "rtl/sao_select.sv:180: the case match for '2'd0' stuck at 0 in the logic of cr_band_cost",
-        [Edit("sao_select.sv", "          luma_band_cost <= window_cost;\n",
-              "          luma_band_cost <= window_cost;\n          cr_band_cost <= window_cost;\n")],
-        cuts=LANES + STATISTICS + ["sao_ccsao_select$*"], group="open"),
+        **SELECT_CR_BAND),
     "eval-high-four": Proof(
         "rtl/sao_prefix_compare.sv:29: u_decision.u_eval.u_high_four.group_propagate[93] stuck at 0",
         **HIGH_FOUR),
@@ -102,25 +178,31 @@ PROOFS = {
               "        issue_chroma = step < 8'd64;\n      end\n"
               "      STATE_RESET: begin\n        issue_edge_clear = step == 8'd0;\n      end\n")],
         cuts=LANES + ["sao_bin_bank$*", "sao_record$*"] + EVALUATION, group="open"),
-    "edge-read-hold": Proof(
-        "rtl/sao_edge_stats.sv:289: reading stuck at 1 as the condition of 'if (reading)', in the logic of read_sum",
-        [Edit("sao_edge_stats.sv",
-              "    if (reading) begin\n      read_sum <= class_sum;\n      read_count <= class_count;\n    end\n",
-              "    read_sum <= class_sum;\n    if (reading) begin\n      read_count <= class_count;\n    end\n")],
-        cuts=LANES + ["sao_bin_bank$*", "sao_classifier$*"] + EVALUATION, group="open"),
     "window-compare-bit39": Proof(
         "rtl/sao_prefix_cell.sv:12: u_decision.u_select.u_window.u_compare.g_level[1].g_node[19] "
         "propagate_high stuck at 1",
         **WINDOW_BIT39),
     "classifier-gate-clear": Proof(
         "rtl/sao_decision.sv:312: clear_next inverted in the logic of gate_classifier",
-        [Edit("sao_decision.sv", "gate_classifier <= clear_next |", "gate_classifier <= ~clear_next |")],
-        cuts=LANES + ["sao_record$*"] + EVALUATION, group="open"),
+        **CLASSIFIER_GATE),
     "flags-unconfigured": Proof(
         "rtl/sao_ingest.sv:469: ctu_first stuck at 1 as the condition of the ctu_flags load (bit 0)",
         [Edit("sao_ingest.sv", "        ctu_flags[2] <= beat_late;\n      end\n",
               "        ctu_flags[2] <= beat_late;\n      end\n      ctu_flags[0] <= unconfigured;\n")],
         cuts=LANES + STATISTICS + EVALUATION),
+
+    "edge-read-hold": Proof(
+        "rtl/sao_edge_stats.sv:289: reading stuck at 1 as the condition of 'if (reading)', in the logic of read_sum",
+        **EDGE_READ_HOLD),
+
+    # Properties of the design that the proofs above take as their inputs
+    "edge-read-sampled": Proof(
+        "none: the decision samples edge_read_sum only while read_valid_out of the edge statistics is high",
+        **EDGE_READ_SAMPLED),
+
+    "select-band-order": Proof(
+        "none: chroma reads its band sum only when a Cr window result followed the last luma one",
+        **SELECT_BAND_ORDER),
 
     # The evaluator's cost range, which window-compare-bit39 takes as its input
     "eval-cost-range": Proof(
@@ -140,6 +222,21 @@ PROOFS = {
     "differ-window-cost": Proof(
         "none: window-compare-bit39 with class costs of 41 signed bits", defines=["COST_BITS=41"],
         expect="refuted", group="differ", **WINDOW_BIT39),
+    "differ-edge-read": Proof(
+        "none: edge-read-hold comparing read_sum also while read_valid_out is low", defines=["UNGUARDED"],
+        expect="refuted", group="differ", **EDGE_READ_HOLD),
+    "differ-edge-sampled": Proof(
+        "none: edge-read-sampled claimed for reads of every source", defines=["ANY_SOURCE"], frames=400,
+        expect="refuted", group="differ", **EDGE_READ_SAMPLED),
+    "differ-select-band": Proof(
+        "none: select-cr-band without the order of window results", defines=["UNGUARDED"],
+        expect="refuted", group="differ", **SELECT_CR_BAND),
+    "differ-classifier-gate": Proof(
+        "none: classifier-gate-clear claimed in every cycle, whether or not a unit takes the events",
+        defines=["ALWAYS"], frames=400, expect="refuted", group="differ", **CLASSIFIER_GATE),
+    "differ-band-order": Proof(
+        "none: select-band-order claimed also with chroma off", defines=["ANY_FINISH"], frames=600,
+        expect="refuted", group="differ", **SELECT_BAND_ORDER),
     "differ-eval-range": Proof(
         "none: eval-cost-range held to 36 signed bits", top="sao_class_eval", wrapper="eval_range.sv",
         defines=["COST_BITS=36"], gate=False, method="pdr", expect="refuted", group="differ"),
@@ -196,17 +293,23 @@ def gate_sources(proof, folder):
     return files
 
 
-def elaborate(side, files, top, cuts, folder):
+def elaborate(side, files, top, cuts, folder, probes=None):
     """Flatten one design to single-bit cells, with the register files and the cut units as ports."""
+    probes = probes or {}
+    # A probe into an unpacked array needs the array as one net, not as a memory
+    memories = " --no-implicit-memories" if probes else ""
     script = [
         f"read_verilog -lib {HERE / 'cells.v'}",
-        f"read_slang --top {top} -j 1 --single-unit --ignore-assertions --keep-hierarchy "
+        f"read_slang --top {top} -j 1 --single-unit --ignore-assertions --keep-hierarchy{memories} "
         + " ".join(map(str, files)),
         f"hierarchy -top {top}",
         "proc",
     ]
     script += [f"setattr -mod -set keep_hierarchy 1 {pattern}" for pattern in cuts]
-    script += ["flatten", "delete t:$scopeinfo", f"rename {top} {side}"]
+    script += ["flatten", "delete t:$scopeinfo"]
+    for port, net in probes.items():
+        script += [f"cd {top}", f"rename {net} {port}", "cd ..", f"expose {top}/w:{port}"]
+    script += [f"rename {top} {side}"]
     if top == "sao_top":
         # Function mode: scan_en low, as the sign-off holds it
         script += [f"delete -port {side}/scan_en"]
@@ -300,16 +403,22 @@ def gate_clocks(path, side):
 
 def build_model(proof, folder):
     """Write the AIGER model whose single bad state is a difference, or a broken property."""
-    elaborate("gold", rtl_files(), proof.top, proof.cuts, folder)
+    # A property proof with edits checks a copy of the design that carries the mutant beside the RTL
+    if proof.gate or not (proof.edits or proof.copies):
+        elaborate("gold", rtl_files(), proof.top, proof.cuts, folder, proof.probes)
+    else:
+        elaborate("gold", gate_sources(proof, folder / "gold_rtl"), proof.top, proof.cuts, folder, proof.probes)
     sides = ["gold"]
     if proof.gate:
-        elaborate("gate", gate_sources(proof, folder / "gate_rtl"), proof.top, proof.cuts, folder)
+        elaborate("gate", gate_sources(proof, folder / "gate_rtl"), proof.top, proof.cuts, folder, proof.probes)
         sides.append("gate")
     script = [f"read_json {side}.json" for side in sides]
     if proof.wrapper:
         defines = " ".join(f"-D{define}" for define in proof.defines)
         script += [f"read_verilog -formal -sv {defines} {HERE / proof.wrapper}",
-                   f"hierarchy -top {Path(proof.wrapper).stem}", "proc", "flatten", "chformal -lower"]
+                   f"hierarchy -top {Path(proof.wrapper).stem}", "proc", "flatten", "chformal -lower",
+                   # Ports of the design that the wrapper leaves open are free inputs
+                   "setundef -undriven -expose"]
     else:
         script += ["miter -equiv -flatten -make_assert gold gate miter", "hierarchy -top miter"]
     script += [
@@ -339,7 +448,7 @@ def abc(folder, name, command, seconds):
 
 def solve(proof, folder):
     # A short bounded search first, since dprove gives up early on a difference that is hard to hit
-    code, text = abc(folder, "bmc", f"bmc3 -F {BMC_FRAMES} -T {BMC_SECONDS}", BMC_SECONDS + 120)
+    code, text = abc(folder, "bmc", f"bmc3 -F {proof.frames} -T {BMC_SECONDS}", BMC_SECONDS + 120)
     frame = re.search(r"asserted in frame (\d+)", text)
     if code == 0 and frame:
         return "refuted", f"difference in frame {frame.group(1)}"
