@@ -11,15 +11,17 @@ change from one CTU to the next. The case generator gained that content
 ties, band statistics repeated 16 bands apart, lambda at 0 and 0xFFFF, every
 CCSAO direction at thresholds 0 and 127), within the same twelve runs.
 
-========================  ============  ============
-Run                       All modules   Control
-========================  ============  ============
-first cases, 4 lanes      25 of 30      16 of 20
-strengthened, 3 lanes     26 of 30      16 of 20
-========================  ============  ============
+==========================  ============  ============
+Run                         All modules   Control
+==========================  ============  ============
+first cases, 4 lanes        25 of 30      16 of 20
+strengthened, 3 lanes       26 of 30      16 of 20
+same cases, commit 94d2291  26 of 30      16 of 20
+==========================  ============  ============
 
 The second row is ``signoff run --only lock,design,bench,mutants`` in a
-fresh clone of commit d550199. The eight survivors of that draw were read
+fresh clone of commit d550199. The third is the same command on commit
+94d2291, which drew the same eight survivors. The eight survivors of that draw were read
 against the RTL, and each looks unreachable from the ports. This rests on
 reasoning and, for one, an exhaustive search over the evaluator's classes,
 not on a proof:
@@ -45,14 +47,54 @@ the draw can drop it below 26 with the tests unchanged.
 Proofs for the survivors
 ------------------------
 
-``make equiv`` proves three survivors equivalent to the design: the
-evaluator's high-compare propagate bit at 0 for counts up to 16,384, the
-band window's bit-39 compare for class costs within 37 signed bits (bounded
-by a range proof of the evaluator), and ``ctu_first`` in the flag load on
-the whole design with the lanes, statistics and evaluation cut out.
-``make equiv-selftest`` feeds each kind of proof a copy that differs and
-expects it refuted. The other five survivors have whole-design proofs
-under ``make equiv-open`` that stayed undecided, so they remain survivors
-without a better test, and both scores stay where the table gives them.
-Neither target is part of CI or ``make signoff`` yet, and no mutant run
-has been made since.
+``make equiv`` now settles four of the eight survivors. The other four stay
+open, and no port-level stimulus was found for any of them, so no case was
+added and both scores stay where the table gives them. The mutant check
+makes its own proofs and does not read these, so they explain the survivors
+but do not change the count.
+
+==========================================  ======================================  ==============================
+Survivor                                    Proofs                                  Result
+==========================================  ======================================  ==============================
+propagate bit of the evaluator's compare    eval-high-four                          proved, counts up to 16,384
+bit 39 of the band window compare           window-compare-bit39, eval-cost-range   proved
+``ctu_first`` in the flag load              flags-unconfigured                      proved
+``reading`` stuck at 1, edge statistics     edge-read-hold, edge-read-sampled       proved
+case item of ``cr_band_cost``               select-cr-band, select-band-order       open, second proof undecided
+state constant of the decision's clear      edge-clear-reset                        open, undecided
+``luma_edge_valid[4]`` in the edge gate     edge-gate-lane1                         open, undecided
+``clear_next`` in the classifier's gate     classifier-gate-clear                   open, undecided
+==========================================  ======================================  ==============================
+
+The ``reading`` survivor rests on two proofs. edge-read-hold compares the
+edge statistics with their mutant and shows that ``read_sum`` can differ only
+while ``read_valid_out`` is low. edge-read-sampled shows on the design, with
+the lanes, band banks, classifier and both selections cut out, that the
+decision loads ``edge_read_sum`` into the evaluator only while
+``read_valid_out`` is high. The evaluator's input register is the only reader
+of ``edge_read_sum``, so the mutant changes no output.
+
+select-cr-band proves the selection equal to its mutant under one
+assumption: chroma reads its band sum only if a Cr window result came after
+the last luma one. select-band-order states that assumption for the design,
+but dprove was stopped undecided after 35 minutes and pdr after 23, so the
+survivor stays open and select-band-order runs under ``make equiv-open``.
+
+For the classifier's gate, a property of the design with a second classifier
+behind the mutant's gate was tried. It claimed that both classifiers give the
+same events wherever a unit's clock gate is open or luma or chroma is on, and
+it was refuted in frame 146. The trace was not examined, so it is not known
+whether that difference can reach the record, and the property was dropped.
+The decision's clear state and the edge gate would each need two copies of
+the edge statistics, cleared one cycle apart or with a write held back by the
+gate, and neither proof was written. These three keep their whole-design
+proofs under ``make equiv-open``.
+
+``make equiv-selftest`` gives each kind of proof a copy that differs and
+expects it refuted: the edge statistics compared also while
+``read_valid_out`` is low, the sampling property claimed for reads of every
+source, and the selection without its assumption, beside the earlier four.
+On three cores ``make equiv`` took 421 seconds and ``make equiv-selftest``
+321 seconds, and every proof and every refutation came out as expected.
+Together they take over twelve minutes, so neither is part of CI or
+``make signoff`` yet, and no mutant run has been made since.

@@ -14,6 +14,7 @@ equiv:
 equiv-selftest:
 	@$(PYTHON) tests/equiv/prove.py --group differ --jobs $(EQUIV_JOBS) --out $(EQUIV_DIR)/selftest
 
-# Whole-design proofs of the other survivors, undecided so far; each takes up to about 70 minutes
+# Proofs still undecided: three survivors, and the window order that select-cr-band assumes.
+# Each runs for up to about 70 minutes.
 equiv-open:
 	@$(PYTHON) tests/equiv/prove.py --group open --jobs $(EQUIV_JOBS) --out $(EQUIV_DIR)/open

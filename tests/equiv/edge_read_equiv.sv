@@ -1,5 +1,5 @@
 // The edge statistics and their mutant side by side. The read result may differ only while
-// read_valid_out is low, which the decision never samples (edge_read_sampled.sv).
+// read_valid_out is low, and edge-read-sampled shows that the decision never samples it then.
 module edge_read_equiv (
   input logic                    clk,
   input logic                    reset,

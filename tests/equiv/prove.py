@@ -98,51 +98,6 @@ LANES = ["ccsao_lane$*"]
 STATISTICS = ["sao_bin_bank$*", "sao_edge_stats$*", "sao_classifier$*"]
 EVALUATION = ["sao_class_eval$*", "sao_select$*", "sao_ccsao_select$*"]
 
-# The classifier twice, the second behind the mutant's clock gate, so that one design shows both
-CLASSIFIER_NAMES = ["luma_band_valid", "luma_band_index", "luma_band_error", "luma_edge_valid",
-                    "luma_edge_category", "luma_edge_error", "chroma_band_valid", "chroma_band_component",
-                    "chroma_band_index", "chroma_band_error", "chroma_edge_valid", "chroma_edge_component",
-                    "chroma_edge_category", "chroma_edge_error"]
-CLASSIFIER_TWIN = "\n".join(
-    ["", "  // Mutant classifier"]
-    + [f"  logic [$bits({name})-1:0] twin_{name};" for name in CLASSIFIER_NAMES]
-    + ["  logic twin_classifier_clk;", "",
-       "  sao_clock_gate u_cg_twin_classifier (", "    .clk         (clk),",
-       "    .enable      (gate_classifier_mutant),", "    .test_enable (scan_en),",
-       "    .gated_clk   (twin_classifier_clk)", "  );", "",
-       "  sao_classifier u_twin_classifier (", "    .clk                       (twin_classifier_clk),",
-       "    .reset                     (reset[RESET_CLASSIFIER]),"]
-    + [f"    .{name} ({name})," for name in
-       ["band_luma_valid", "band_luma_reconstructed", "band_luma_original", "band_chroma_valid",
-        "band_chroma_component", "band_chroma_reconstructed", "band_chroma_original", "edge_luma_count",
-        "edge_luma_centre", "edge_luma_original", "edge_luma_neighbour", "edge_chroma_count",
-        "edge_chroma_component", "edge_chroma_centre", "edge_chroma_original", "edge_chroma_neighbour"]]
-    + [f"    .{name} (twin_{name})," for name in CLASSIFIER_NAMES[:-1]]
-    + [f"    .{CLASSIFIER_NAMES[-1]} (twin_{CLASSIFIER_NAMES[-1]})", "  );", "", ""])
-
-CLASSIFIER_GATE = dict(
-    edits=[Edit("sao_decision.sv", "  output logic                         gate_classifier,\n",
-                "  output logic                         gate_classifier,\n"
-                "  output logic                         gate_classifier_mutant,\n"),
-           Edit("sao_decision.sv", "      gate_classifier <= 1'b1;\n",
-                "      gate_classifier <= 1'b1;\n      gate_classifier_mutant <= 1'b1;\n"),
-           Edit("sao_decision.sv",
-                "      gate_classifier <= clear_next | ((luma_enable | chroma_enable) & (active_next | classifier_active));\n",
-                "      gate_classifier <= clear_next | ((luma_enable | chroma_enable) & (active_next | classifier_active));\n"
-                "      gate_classifier_mutant <= ~clear_next"
-                " | ((luma_enable | chroma_enable) & (active_next | classifier_active));\n"),
-           Edit("sao_top.sv", "  logic                       gate_classifier;\n",
-                "  logic                       gate_classifier;\n  logic                       gate_classifier_mutant;\n"),
-           Edit("sao_top.sv", "    .gate_classifier       (gate_classifier),\n",
-                "    .gate_classifier       (gate_classifier),\n    .gate_classifier_mutant (gate_classifier_mutant),\n"),
-           Edit("sao_top.sv", "  // Edge statistics\n", CLASSIFIER_TWIN + "  // Edge statistics\n")],
-    cuts=LANES + ["sao_bin_bank$*", "sao_edge_stats$*"],
-    probes={**{f"probe_{name}": f"{name}" for name in CLASSIFIER_NAMES},
-            **{f"probe_twin_{name}": f"twin_{name}" for name in CLASSIFIER_NAMES},
-            "probe_gate_edge_stats": "gate_edge_stats", "probe_gate_band_luma": "gate_band_luma",
-            "probe_gate_band_chroma": "gate_band_chroma", "probe_active_enable": "active_enable"},
-    wrapper="classifier_gate_agree.sv", gate=False)
-
 EDGE_READ_SAMPLED = dict(
     cuts=LANES + ["sao_bin_bank$*", "sao_classifier$*", "sao_select$*", "sao_ccsao_select$*"],
     probes={"probe_request_valid": "u_decision.request_valid",
@@ -184,7 +139,8 @@ PROOFS = {
         **WINDOW_BIT39),
     "classifier-gate-clear": Proof(
         "rtl/sao_decision.sv:312: clear_next inverted in the logic of gate_classifier",
-        **CLASSIFIER_GATE),
+        [Edit("sao_decision.sv", "gate_classifier <= clear_next |", "gate_classifier <= ~clear_next |")],
+        cuts=LANES + ["sao_record$*"] + EVALUATION, group="open"),
     "flags-unconfigured": Proof(
         "rtl/sao_ingest.sv:469: ctu_first stuck at 1 as the condition of the ctu_flags load (bit 0)",
         [Edit("sao_ingest.sv", "        ctu_flags[2] <= beat_late;\n      end\n",
@@ -202,7 +158,7 @@ PROOFS = {
 
     "select-band-order": Proof(
         "none: chroma reads its band sum only when a Cr window result followed the last luma one",
-        **SELECT_BAND_ORDER),
+        group="open", **SELECT_BAND_ORDER),
 
     # The evaluator's cost range, which window-compare-bit39 takes as its input
     "eval-cost-range": Proof(
@@ -231,12 +187,6 @@ PROOFS = {
     "differ-select-band": Proof(
         "none: select-cr-band without the order of window results", defines=["UNGUARDED"],
         expect="refuted", group="differ", **SELECT_CR_BAND),
-    "differ-classifier-gate": Proof(
-        "none: classifier-gate-clear claimed in every cycle, whether or not a unit takes the events",
-        defines=["ALWAYS"], frames=400, expect="refuted", group="differ", **CLASSIFIER_GATE),
-    "differ-band-order": Proof(
-        "none: select-band-order claimed also with chroma off", defines=["ANY_FINISH"], frames=600,
-        expect="refuted", group="differ", **SELECT_BAND_ORDER),
     "differ-eval-range": Proof(
         "none: eval-cost-range held to 36 signed bits", top="sao_class_eval", wrapper="eval_range.sv",
         defines=["COST_BITS=36"], gate=False, method="pdr", expect="refuted", group="differ"),
@@ -403,11 +353,7 @@ def gate_clocks(path, side):
 
 def build_model(proof, folder):
     """Write the AIGER model whose single bad state is a difference, or a broken property."""
-    # A property proof with edits checks a copy of the design that carries the mutant beside the RTL
-    if proof.gate or not (proof.edits or proof.copies):
-        elaborate("gold", rtl_files(), proof.top, proof.cuts, folder, proof.probes)
-    else:
-        elaborate("gold", gate_sources(proof, folder / "gold_rtl"), proof.top, proof.cuts, folder, proof.probes)
+    elaborate("gold", rtl_files(), proof.top, proof.cuts, folder, proof.probes)
     sides = ["gold"]
     if proof.gate:
         elaborate("gate", gate_sources(proof, folder / "gate_rtl"), proof.top, proof.cuts, folder, proof.probes)

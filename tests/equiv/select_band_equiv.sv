@@ -1,6 +1,6 @@
 // The SAO selection and its mutant side by side. The mutant also loads cr_band_cost from the luma
-// band window, so the two differ from a luma window result up to the next Cr one. The design never
-// lets chroma take a sum built in that span (select_band_order.sv), which this proof assumes.
+// band window, so the two differ from a luma window result up to the next Cr one. The proof assumes
+// that chroma never reads a band sum taken in that span, which select-band-order states for the design.
 module select_band_equiv (
   input logic        clk,
   input logic        reset,

@@ -28,10 +28,6 @@ module select_band_order (
     end
   end
 
-`ifdef ANY_FINISH
-  always @* assert (!(datapath_edge && finish_stage[1]) || !luma_summed);
-`else
   always @* assert (!(datapath_edge && finish_stage[1] && active_enable[1]) || !luma_summed);
-`endif
 
 endmodule
