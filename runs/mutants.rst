@@ -71,8 +71,9 @@ edge statistics with their mutant and shows that ``read_sum`` can differ only
 while ``read_valid_out`` is low. edge-read-sampled shows on the design, with
 the lanes, band banks, classifier and both selections cut out, that the
 decision loads ``edge_read_sum`` into the evaluator only while
-``read_valid_out`` is high. The evaluator's input register is the only reader
-of ``edge_read_sum``, so the mutant changes no output.
+``read_valid_out`` is high. That the evaluator's input register is the only
+reader of ``edge_read_sum`` was read in the RTL, not proved, and with it the
+mutant changes no output.
 
 select-cr-band proves the selection equal to its mutant under one
 assumption: chroma reads its band sum only if a Cr window result came after
