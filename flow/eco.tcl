@@ -13,9 +13,15 @@ file mkdir $report_dir
 set block [ord::get_db_block]
 
 # Extracted parasitics, one set for both corners
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/route.spef
+# A swap drops the annotated parasitics of the cell's nets, and the timer then estimates those
+# nets from placement (a clock net read 1 ns slow). The wires stand after a threshold swap, so
+# the routed parasitics are read again after each round.
+proc read_routed_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::build_dir/route.spef
+  }
 }
+read_routed_parasitics
 utl::teeFileBegin $report_dir/eco_before.rpt
 report_tns
 report_wns
@@ -33,7 +39,7 @@ utl::teeFileEnd
 proc fastest_master {name} {
   return [regsub {_75t_(R|L)$} $name {_75t_SL}]
 }
-set setup_target 10
+set setup_target 15
 set hold_reserve 10
 set swapped {}
 for {set round 0} {$round < 5} {incr round} {
@@ -70,6 +76,7 @@ for {set round 0} {$round < 5} {incr round} {
     dict set swapped $name $faster
     replace_cell $inst $faster
   }
+  read_routed_parasitics
 }
 puts "cells swapped to a faster threshold for setup: [dict size $swapped]"
 dict for {name master} $swapped {
@@ -94,11 +101,14 @@ foreach line [split $slew_report "\n"] {
     replace_cell $inst $faster
   }
 }
+read_routed_parasitics
 
 # Hold by threshold voltage, without new wires
 # A cell swapped for its slower flavour keeps its footprint and pins, so its wires stand. On the
-# worst path to each endpoint that misses hold, the cell nearest the endpoint that has a slower
-# flavour (SL to L to R) and 20 ps of setup slack is swapped, for up to five rounds.
+# worst path to each endpoint within 3 ps of a hold miss, the first cell along the path that has a
+# slower flavour (SL to L to R) and 20 ps of setup slack is swapped, for up to five rounds. That
+# cell is often a buffer of the launching clock branch, which delays every path from that branch
+# alike, while paths inside the branch keep their common clock.
 proc slower_master {name} {
   foreach {from to} {_SL _L _L _R} {
     if {[string match "*_ASAP7_75t$from" $name]} {
@@ -107,46 +117,146 @@ proc slower_master {name} {
   }
   return ""
 }
-set setup_reserve 20
-set setup_swapped $swapped
-set swapped {}
-# A round reads the pins of all its paths first, picks its cells, and swaps them last. A path
-# from the search is freed once timing is updated, and reading one after a slack query or a swap
-# crashed OpenSTA.
-for {set round 0} {$round < 5} {incr round} {
-  set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
-  if {![llength $ends]} break
-  set paths {}
-  foreach end $ends {
-    lappend paths [list [get_full_name [get_cells -of_objects [$end pin]]] [[$end path] pins]]
-  }
-  unset ends
-  set picked {}
-  foreach entry $paths {
-    lassign $entry endpoint pins
-    foreach pin $pins {
-      if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
-      set inst [get_cells -of_objects $pin]
-      set name [get_full_name $inst]
-      set slower [slower_master [get_property $inst ref_name]]
-      if {$name eq $endpoint || $slower eq "" || [dict exists $swapped $name] || [dict exists $setup_swapped $name]
-          || [dict exists $picked $name]} continue
-      if {[get_property $pin slack_max] < $setup_reserve} continue
-      dict set picked $name [list $inst $slower]
-      break
+# The flow's constraints leave scan_en free, while both sign-off modes hold it, at 0 and at 1.
+proc worst_hold_slack {} {
+  set worst {}
+  foreach scan_en {0 1} {
+    set_case_analysis $scan_en [get_ports scan_en]
+    set slack [sta::worst_slack -min]
+    unset_case_analysis [get_ports scan_en]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
     }
   }
-  if {![dict size $picked]} break
-  dict for {name choice} $picked {
-    lassign $choice inst slower
-    dict set swapped [[sta::sta_to_db_inst $inst] getName] $slower
-    replace_cell $inst $slower
+  return $worst
+}
+# Clock buffers above a port register
+# A slower buffer there moves that register's clock away from the other port registers, and such
+# swaps broke the port skew limit in run11, so these buffers are left alone.
+source $flow_dir/port_registers.tcl
+set port_regs [port_registers $block]
+proc clocks_port_register {inst port_regs} {
+  set nets {}
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      lappend nets [$term getNet]
+    }
   }
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set load [$term getInst]
+      set master [[$load getMaster] getName]
+      if {[sequential $load] && [regexp {^(CLK|clk)$} [[$term getMTerm] getName]]} {
+        if {[dict exists $port_regs [string map {\\ ""} [$load getName]]]} {
+          return 1
+        }
+        if {![regexp {^ICG} $master]} continue
+      } elseif {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        continue
+      }
+      foreach next [$load getITerms] {
+        if {[$next isOutputSignal]} {
+          lappend nets [$next getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set setup_reserve 20
+set hold_target 3
+set setup_swapped $swapped
+set swapped {}
+set first_master {}
+set held_back {}
+# A round reads the pins of all its paths first, picks its cells, and swaps them last. A path
+# from the search is freed once timing is updated, and reading one after a slack query or a swap
+# crashed OpenSTA. A slower flavour also drives its wire more weakly, so a swapped driver of a pin
+# over its slew limit takes its first flavour back, and the rounds run once more without it.
+for {set pass 0} {$pass < 2} {incr pass} {
+  for {set round 0} {$round < 5} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1]
+    if {![llength $ends]} break
+    set paths {}
+    foreach end $ends {
+      lappend paths [list [get_full_name [get_cells -of_objects [$end pin]]] [[$end path] pins]]
+    }
+    unset ends
+    set picked {}
+    foreach entry $paths {
+      lassign $entry endpoint pins
+      foreach pin $pins {
+        if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
+        set inst [get_cells -of_objects $pin]
+        set name [get_full_name $inst]
+        set slower [slower_master [get_property $inst ref_name]]
+        if {$name eq $endpoint || $slower eq "" || [dict exists $swapped $name] || [dict exists $setup_swapped $name]
+            || [dict exists $picked $name] || [dict exists $held_back $name]} continue
+        if {[get_property $pin slack_max] < $setup_reserve} continue
+        if {[clocks_port_register [sta::sta_to_db_inst $inst] $port_regs]} {
+          dict set held_back $name 1
+          continue
+        }
+        dict set picked $name [list $inst $slower]
+        break
+      }
+    }
+    if {![dict size $picked]} break
+    dict for {name choice} $picked {
+      lassign $choice inst slower
+      dict set first_master $name [get_property $inst ref_name]
+      dict set swapped $name $slower
+      replace_cell $inst $slower
+    }
+    read_routed_parasitics
+  }
+
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set restored 0
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins [regsub -all {[][]} $pin_name {\\&}]]
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set inst [get_cells -of_objects $driver]
+      set name [get_full_name $inst]
+      if {![dict exists $first_master $name]} continue
+      puts "slew: [get_full_name $inst] back to [dict get $first_master $name]"
+      replace_cell $inst [dict get $first_master $name]
+      dict unset swapped $name
+      dict set held_back $name 1
+      incr restored
+    }
+  }
+  if {!$restored} break
+  read_routed_parasitics
 }
 puts "cells swapped to a slower threshold for hold: [dict size $swapped]"
 dict for {name master} $swapped {
   puts "  $name $master"
 }
+
+# New cells only where the swaps fall short
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set electrical_report [sta::redirect_string_end]
+set hold_slack [worst_hold_slack]
+utl::teeFileBegin $report_dir/eco_swapped.rpt
+report_worst_slack -max
+puts "worst hold slack with scan_en held: [format %.2f $hold_slack]"
+puts $electrical_report
+utl::teeFileEnd
+# Slew is judged by the sign-off command on its own extraction. On run9 the one pin over the limit
+# here (a scan input's long wire) passed there, and buffering it costs a detailed route.
+set needs_repair [expr {[sta::worst_slack -max] < 0 || $hold_slack < 0}]
+puts "repair with new cells: [expr {$needs_repair ? "yes" : "no"}]"
 
 # Cells as they stand, to find the nets that the repair touches
 set before {}
@@ -155,11 +265,13 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -skip_last_gasp
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-set_dont_use [get_lib_cells $hold_cells]
+if {$needs_repair} {
+  repair_design
+  repair_timing -setup -repair_tns 100 -skip_last_gasp
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+  set_dont_use [get_lib_cells $hold_cells]
+}
 
 # Only new and resized cells move; every other cell keeps its routed place.
 set locked {}
@@ -197,30 +309,23 @@ dict for {name net} $touched {
 }
 puts "nets touched by the ECO: [dict size $touched]"
 
-# Neighbours' pins
-# A new cell can take the access point of a neighbour's pin, and the router then stops with
-# DRT-1231 on that pin although its net was not touched. Pin access is worked out again here, and
-# every net with a pin left without an access point loses its wires as well.
-if {[dict size $touched]} {
-  pin_access
-  set blocked {}
-  foreach inst [$block getInsts] {
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
-      if {![llength [$term getPrefAccessPoints]]} {
-        dict set blocked [$net getName] $net
-        puts "no access point: [$inst getName]/[[$term getMTerm] getName]"
-      }
+# Pins that an earlier try found without an access point
+if {[dict size $touched] && [file exists $build_dir/eco_blocked_pins.txt]} {
+  set handle [open $build_dir/eco_blocked_pins.txt]
+  foreach pin_name [split [string trim [read $handle]] "\n"] {
+    if {$pin_name eq ""} continue
+    set term [$block findITerm $pin_name]
+    if {$term eq "NULL"} {
+      error "listed pin $pin_name not found"
     }
-  }
-  dict for {name net} $blocked {
+    set net [$term getNet]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    dict set touched $name $net
+    dict set touched [$net getName] $net
+    puts "routed again for $pin_name: [$net getName]"
   }
-  puts "nets rerouted for their neighbours' pins: [dict size $blocked]"
+  close $handle
 }
 global_route -end_incremental -allow_congestion
 
@@ -232,7 +337,7 @@ global_route -end_incremental -allow_congestion
 # router's: clip size, offset, maze iterations, DRC, marker and fixed-shape costs, decay, rip-up
 # mode (0 markers, 3 incremental) and whether to follow the guides.
 if {[dict size $touched]} {
-  detailed_route -single_step_dr -no_pin_access -output_drc $report_dir/eco_drc.rpt -or_seed 42 -verbose 1
+  detailed_route -single_step_dr -output_drc $report_dir/eco_drc.rpt -or_seed 42 -verbose 1
   drt::step_dr 7 0 3 8 0 8 0.95 3 1
   set violations [drt::detailed_route_num_drvs]
   puts "violations after the incremental pass: $violations"
