@@ -1,0 +1,90 @@
+run11: the ECO on run9's routed database
+========================================
+
+run11 is a fresh clone of main with its build folder copied from run9, so
+that ``make signoff NUM_CORES=8`` reused every stage up to detailed route
+by their content stamps (the flow's inputs to those stages are unchanged
+since ae16bca) and ran the ECO and everything after it. run9's stages are
+those of a clean checkout with an empty build folder. A release run would
+start from an empty folder; this one does not, because detailed routing
+alone takes 3.2 hours on this layout.
+
+Why the ECO rerouted every net
+------------------------------
+
+Two probes on run9's routed database each removed the wires of one net and
+ran the detailed router for one pass, with four threads:
+
+================================  ==============================
+Probe                             Router markers at 30% of pass 0
+================================  ==============================
+extraction in the same session    586,580
+no extraction in the session      395
+================================  ==============================
+
+Extraction drops the router's patches from the database it reads, so every
+net then carried markers and the router ripped them all up. The ECO now
+reads a SPEF written by its own session (``flow/route_rc.tcl``), and routes
+in single steps: one pass in the router's incremental mode, which leaves
+every net that still has wires alone, then passes that rip up only near
+markers. One incremental pass over the die takes about 35 minutes on eight
+threads here, whether or not it has anything to route.
+
+The first try of that route (commit c441f58 and earlier) stopped at the end
+of its pass::
+
+  [ERROR DRT-1231] Pin g_lane\[2\].u_lane.u_eval.outer_cost\[15\]$_DFF_P_/SE does not have access point
+
+The pin's net was not touched by the ECO. Working out pin access before the
+route and rerouting every net with a pin left without an access point
+flagged all 1,544 register-file pins and not that one, so that check was
+dropped. ``flow/eco.sh`` now reruns the ECO up to three times, with the
+named pin's net routed again on the next try.
+
+Threshold swaps on routed parasitics
+------------------------------------
+
+A threshold swap keeps a cell's footprint, so its wires stand, but the
+timer dropped the annotated parasitics of the swapped cell's nets and then
+estimated them from placement. After one round of swaps the ECO read setup
+at -1,071 ps, where the layout was at -21.9. The routed SPEF is now read
+again after every round.
+
+With that, swaps alone took run9's layout to +16.5 ps of setup in the ECO's
+own timing. The sign-off command's timing groups on that layout (finish
+stage, then ``signoff run --only slack,electrical,clocks``) read:
+
+==========  ======  ===========================================================
+Group       Result  Detail
+==========  ======  ===========================================================
+slack       pass    36 of 36; setup +16.5 ps, hold +3.8 ps
+electrical  fail    ``u_record.ccsao_slot[21][0]/SI`` 328.8 ps against 320 ps,
+                    after its driver ``input4316`` was swapped to RVT for hold
+clocks      fail    port skew 54.5 ps against 47.15 ps, ``u_ingest.s_axis_tready``
+                    clocked at 447.7 ps against a mean of 393.2 ps
+==========  ======  ===========================================================
+
+The unrepaired layout had passed both of those groups, with setup at
+-35.5 ps (one endpoint) and hold at -17.7 ps (22 endpoints at FF) in the
+command's terms. The swaps that broke port skew were buffers near the root
+of the ungated register tree. The hold loop now leaves alone any clock
+buffer above a port register, and gives back a swap whose driven pin then
+misses its slew limit. Without those swaps hold stays at -10.2 ps in the
+ECO's timing, judged with scan_en held at 0 and at 1 as in the two sign-off
+modes, so the ECO adds hold buffers and routes the 26 nets that they touch.
+
+The ECO of a17f41c
+------------------
+
+``make signoff`` of a17f41c ran the ECO with its retries:
+
+=====  ================================================================  ========
+Try    Result                                                            Time
+=====  ================================================================  ========
+1      23 setup and 39 hold swaps (one given back for slew), 7 hold      ~50 min
+       buffers (hold -10.2 to +5.1 ps in the resizer's view), 26 nets
+       touched; the pass stopped with DRT-1231 on the same
+       ``outer_cost[15]`` SE pin as before
+2      the same edits, with that pin's net (``net4608``, a branch of
+       the scan-enable tree) routed again
+=====  ================================================================  ========

@@ -17,9 +17,9 @@ its limit. The flow has since rebuilt the clock tree's latency-balancing
 chains from delay cells on global-route wires (the chains stage). run9, a
 clean `make signoff` of commit ae16bca, routed that flow with 0 violations
 and reads a partial load of 43.7% of full load on its routed wires, inside
-the 45% limit, but it misses setup by 21.9 ps and hold by 17.7 ps before
-its ECO, and the ECO did not finish (runs/run9.rst). So no layout of the
-current flow has been through the sign-off command yet.
+the 45% limit, but misses setup and hold before its ECO. The ECO now routes
+only the nets it touches (runs/run11.rst), and no layout of the current
+flow has yet been through the whole sign-off command.
 
 ## Targets and results
 
@@ -83,17 +83,24 @@ Open, each in `signoff/pending`:
   global-route wires, and run9's routed layout then reads 43.7% (idle
   5.9%). The row stays until a signed-off layout confirms it
   (runs/clock_chains.rst, runs/run9.rst).
-- `eco-routed`: run9 misses setup by 21.9 ps and hold by 17.7 ps on
-  extracted wires, because the delay-cell chains come out faster once
-  routed. The ECO mends both in its estimate with threshold swaps and 9 new
-  cells, but routing the 17 touched nets made the router route every net
-  again (586,390 violations at 40% of its first pass), so it was stopped.
+- `eco-routed`: run9 misses setup by 35.5 ps and hold by 17.7 ps in the
+  sign-off command's timing, because the delay-cell chains come out faster
+  once routed. Threshold swaps alone pass the command's slack (+16.5 ps,
+  +3.8 ps) but break port skew (54.5 ps against 47.15) and one scan-input
+  slew. With those swaps held back the ECO needs 7 hold buffers, and its
+  route of the 26 touched nets was still running when this was written
+  (runs/run11.rst). No ECO of run9 has been through the whole sign-off
+  command.
 
-The ECO stage first repairs setup and hold by threshold swaps, which change
-no wire. When new cells are still needed it routes the touched nets, and if
-that fails or leaves violations it routes every signal again. The
-resizer's own threshold move crashed in the global router on a routed
-database, so the ECO swaps thresholds in its own loops (runs/run9.rst).
+The ECO stage reads the routed database with parasitics extracted in a
+session of its own, since extraction drops the router's patches and a route
+after it ripped up every net. It repairs setup and hold by threshold swaps,
+which change no wire, and reads the routed SPEF again after each round.
+Only when setup or hold still miss, judged with scan_en held as in each
+sign-off mode, does it add cells and route the touched nets in one
+incremental pass and passes near the markers. `flow/eco.sh` retries it when
+the router stops on a pin without an access point (DRT-1231), with that
+pin's net routed again (runs/run11.rst).
 
 The views for chip integration (Liberty at SS, FF and TT, the LEF abstract
 with its M9 supply pins, netlists with and without physical cells, SPEF by
@@ -109,6 +116,10 @@ missing and calls `make ci`). It needs, on the machine: the `signoff`
 command, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
 KLayout, Python 3 with pytest, and the ASAP7 platform under `$FLOW_HOME`.
 `signoff` is the project's sign-off; only SIGNOFF PASS is signed off.
+`make ci` runs its function checks (ten cores) and the flow through
+global placement (four) side by side. A run of `.ci/run` from a fresh clone
+of 9cdbb4e with an empty HOME passed in 1,362 s, beside an eight-thread ECO
+on the same machine.
 
 | Command | Does |
 |---|---|
@@ -128,8 +139,8 @@ KLayout, Python 3 with pytest, and the ASAP7 platform under `$FLOW_HOME`.
 
 Each own script has a `-selftest` target that feeds it a bad input and
 expects it to fail. A stage runs again when the content of its inputs
-changes. Detailed routing takes about 80 minutes and 21 GB at eight
-threads (`NUM_CORES=8`); results repeat exactly at a fixed thread count.
+changes. Detailed routing takes about 3.2 hours and 21 GB at eight threads
+(`NUM_CORES=8`) on the chains flow, and an ECO route about an hour; results repeat exactly at a fixed thread count.
 `runs/signoff.csv` is written by `signoff run --record`.
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
