@@ -23,7 +23,7 @@ g2           c022d53  global route        -2.4    -6.9    +10.0    0         -  
 g3           c022d53  chains stage        -       -       -        -         -    -
 g4           c022d53  global route        +0.17   0       +10.0    0         -    10,246
 run9         ae16bca  detailed route      -21.9   -21.9   -17.7    0         0    10,246
-run11        a17f41c  ECO route           +16.5   0       -10.2    -         991  -
+run11        a17f41c  ECO, finish         +10.6   0       +4.3     -         0    10,247
 ===========  =======  ==================  ======  ======  =======  ========  ===  ========
 
 run2, run5, run6 and run7 figures are the sign-off command's (extracted,
@@ -49,9 +49,7 @@ the chains stage on its way to commit c022d53, and g4 is that commit's
 flow. g1's figures are the ECO's extraction of its routed database, with
 the area at global route. run9 is a clean run of commit ae16bca through detailed route;
 its figures are the ECO's extraction, with the area at global route, and
-its ECO did not finish (``run9.rst``). run11 is the ECO on run9's routed database;
-its WNS is the ECO's own after the threshold swaps, its hold the miss that then needs
-buffers, and its DRC figure the router's markers after the incremental pass of its second try
-(``run11.rst``). Records: ``synthesis.rst`` (synth-n4 and the
+its ECO did not finish (``run9.rst``). run11 is the ECO on run9's routed database,
+with the sign-off command's slack on it; its clocks group failed on port skew (``run11.rst``). Records: ``synthesis.rst`` (synth-n4 and the
 candidate count), ``early_constraints.rst`` (early-1),
 ``placement.rst`` (run1), ``mutants.rst``, ``gatesim.rst`` and ``clock_tree.rst`` (run2, run3).

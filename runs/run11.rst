@@ -64,10 +64,11 @@ clocks      fail    port skew 54.5 ps against 47.15 ps, ``u_ingest.s_axis_tready
                     clocked at 447.7 ps against a mean of 393.2 ps
 ==========  ======  ===========================================================
 
-The unrepaired layout had passed both of those groups, with setup at
--35.5 ps (one endpoint) and hold at -17.7 ps (22 endpoints at FF) in the
-command's terms. The swaps that broke port skew were buffers near the root
-of the ungated register tree. The hold loop now leaves alone any clock
+On the unrepaired layout the same groups read setup -35.5 ps (one
+endpoint), hold -17.7 ps (22 endpoints at FF), electrical passing, and port
+skew already over, at 49.3 ps (``u_record.ccsao_slot[23][0]`` at 442.8 ps
+against a mean of 393.5 ps). The swaps that made port skew worse were
+buffers near the root of the ungated register tree. The hold loop now leaves alone any clock
 buffer above a port register, and gives back a swap whose driven pin then
 misses its slew limit. Without those swaps hold stays at -10.2 ps in the
 ECO's timing, judged with scan_en held at 0 and at 1 as in the two sign-off
@@ -76,15 +77,56 @@ modes, so the ECO adds hold buffers and routes the 26 nets that they touch.
 The ECO of a17f41c
 ------------------
 
-``make signoff`` of a17f41c ran the ECO with its retries:
+``make signoff`` of a17f41c ran the ECO with its retries, 9,655 s in all:
 
-=====  ================================================================  ========
-Try    Result                                                            Time
-=====  ================================================================  ========
-1      23 setup and 39 hold swaps (one given back for slew), 7 hold      ~50 min
+=====  ================================================================
+Try    Result
+=====  ================================================================
+1      23 setup and 39 hold swaps (one given back for slew), 7 hold
        buffers (hold -10.2 to +5.1 ps in the resizer's view), 26 nets
-       touched; the pass stopped with DRT-1231 on the same
+       touched; the incremental pass stopped with DRT-1231 on the same
        ``outer_cost[15]`` SE pin as before
 2      the same edits, with that pin's net (``net4608``, a branch of
-       the scan-enable tree) routed again
-=====  ================================================================  ========
+       the scan-enable tree) routed again; the incremental pass left
+       991 markers, the first marker pass 17 and the second 0
+=====  ================================================================
+
+The second try's own extraction read::
+
+  worst slack max 16.75
+  worst slack min 4.32
+  Design area 10247 um^2 61% utilization.
+
+The router finds markers after an incremental pass even where it routed
+one net (395 at 30% of the pass in the probe above), and each pass over
+the die, in either rip-up mode, took 35 to 40 minutes. Why a reloaded
+routed database shows those markers was not looked into.
+
+Sign-off groups on the ECO's layout
+-----------------------------------
+
+A copy of the ECO's database went through the finish stage and
+``signoff run --only slack,electrical,clocks,routing,antenna`` while
+``make signoff`` went on with the views:
+
+==========  ======  ===========================================================
+Group       Result  Detail
+==========  ======  ===========================================================
+slack       pass    36 of 36; setup +10.6 ps, hold +4.3 ps
+electrical  pass    13 of 13
+routing     pass    6 of 6, wire length 254,860 µm
+antenna     n/a     the kit has no antenna rules
+clocks      fail    port skew 50.0 ps against 47.15 ps,
+                    ``u_record.ccsao_slot[23][0]`` at 443.0 ps against a mean of
+                    392.9 ps; 2 of 153 port registers over
+==========  ======  ===========================================================
+
+So the ECO mends setup and hold and keeps slew, but the port skew miss
+comes from the routed clock tree of the chains flow and is the same before
+and after the ECO. It needs the late port registers' clock brought in, for
+example a faster flavour on their leaf buffers within the skew of the
+other loads, or the chains stage matching port registers to the mean.
+That run was not made. The full ``signoff run`` of ``make signoff`` had not
+ended when this record was written, so the other groups (DRC, LVS, power,
+IR drop, equivalence and the gate-level runs) have no result on this
+layout.

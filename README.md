@@ -17,9 +17,10 @@ its limit. The flow has since rebuilt the clock tree's latency-balancing
 chains from delay cells on global-route wires (the chains stage). run9, a
 clean `make signoff` of commit ae16bca, routed that flow with 0 violations
 and reads a partial load of 43.7% of full load on its routed wires, inside
-the 45% limit, but misses setup and hold before its ECO. The ECO now routes
-only the nets it touches (runs/run11.rst), and no layout of the current
-flow has yet been through the whole sign-off command.
+the 45% limit, but misses setup and hold before its ECO. run11, its ECO, routes only the
+nets that the ECO touches and passes the command's slack, but the routed
+clock tree leaves port skew over its limit, and no layout of the current
+flow has yet passed the whole sign-off command.
 
 ## Targets and results
 
@@ -83,14 +84,13 @@ Open, each in `signoff/pending`:
   global-route wires, and run9's routed layout then reads 43.7% (idle
   5.9%). The row stays until a signed-off layout confirms it
   (runs/clock_chains.rst, runs/run9.rst).
-- `eco-routed`: run9 misses setup by 35.5 ps and hold by 17.7 ps in the
-  sign-off command's timing, because the delay-cell chains come out faster
-  once routed. Threshold swaps alone pass the command's slack (+16.5 ps,
-  +3.8 ps) but break port skew (54.5 ps against 47.15) and one scan-input
-  slew. With those swaps held back the ECO needs 7 hold buffers, and its
-  route of the 26 touched nets was still running when this was written
-  (runs/run11.rst). No ECO of run9 has been through the whole sign-off
-  command.
+- `sao:clocks:port_skew/func/SS/clk`: run11, run9's routed layout after the ECO, passes the
+  command's slack (setup +10.6 ps, hold +4.3 ps), electrical and routing
+  groups, but two port registers sit over the port skew limit (50.0 ps
+  against 47.15 ps). The miss comes from the chains flow's routed clock
+  tree and was there before the ECO (49.3 ps). DRC, LVS, power, IR drop,
+  equivalence and the gate-level runs have no result on this layout yet
+  (runs/run11.rst).
 
 The ECO stage reads the routed database with parasitics extracted in a
 session of its own, since extraction drops the router's patches and a route
