@@ -126,7 +126,19 @@ comes from the routed clock tree of the chains flow and is the same before
 and after the ECO. It needs the late port registers' clock brought in, for
 example a faster flavour on their leaf buffers within the skew of the
 other loads, or the chains stage matching port registers to the mean.
-That run was not made. The full ``signoff run`` of ``make signoff`` had not
-ended when this record was written, so the other groups (DRC, LVS, power,
-IR drop, equivalence and the gate-level runs) have no result on this
-layout.
+That run was not made.
+
+The full sign-off
+-----------------
+
+The full ``signoff run`` of ``make signoff`` then ended::
+
+  SIGNOFF FAIL sao (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed on the ECO's layout, DRC, LVS, IR drop,
+equivalence, the RTL comparison, the gate-level runs, mutants and
+``record`` among them. Its figures: cell area 8,323.2 µm², wire length
+254,860 µm, setup +10.6 ps, hold +4.3 ps. run11's checkout still listed
+the ECO's row in signoff/pending, so the command said FAIL; the port skew
+miss is now listed under the command's own key, which makes the same
+result OPEN, not PASS.

@@ -88,9 +88,9 @@ Open, each in `signoff/pending`:
   command's slack (setup +10.6 ps, hold +4.3 ps), electrical and routing
   groups, but two port registers sit over the port skew limit (50.0 ps
   against 47.15 ps). The miss comes from the chains flow's routed clock
-  tree and was there before the ECO (49.3 ps). DRC, LVS, power, IR drop,
-  equivalence and the gate-level runs have no result on this layout yet
-  (runs/run11.rst).
+  tree and was there before the ECO (49.3 ps). Every other check of the
+  full `signoff run` passed on run11 (`SIGNOFF FAIL sao: 28 passed;
+  failed: clocks`, runs/run11.rst).
 
 The ECO stage reads the routed database with parasitics extracted in a
 session of its own, since extraction drops the router's patches and a route
