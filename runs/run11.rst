@@ -142,3 +142,27 @@ equivalence, the RTL comparison, the gate-level runs, mutants and
 the ECO's row in signoff/pending, so the command said FAIL; the port skew
 miss is now listed under the command's own key, which makes the same
 result OPEN, not PASS.
+
+Own scripts
+-----------
+
+``make signoff`` then ran the own scripts on the same layout: scan shift
+passed on all eight chains (1,260 flops each), and the four-state reset
+run passed (the three control outputs 0 or 1 on all 741 cycles from the
+first reset edge).
+
+Power at TT from the testbench's activity on run11's routed netlist and
+SPEF (``make power``), standard cells only:
+
+=========  ========  =========  =======  =========  =======
+Load       Internal  Switching  Leakage  Total      Share
+=========  ========  =========  =======  =========  =======
+full       9.531     5.031      0.144    14.706 mW  100.0%
+idle       0.377     0.327      0.158    0.863 mW   5.9%
+partial    3.910     2.368      0.148    6.426 mW   43.7%
+=========  ========  =========  =======  =========  =======
+
+The partial load (windows 43.4% and 44.0%) is inside the 45% limit but
+0.7 points above the 43% aimed at. With the register files added at their
+estimated 8.1 mW, the estimates are 22.81 mW full, 39.3% idle and 63.7%
+partial.
