@@ -166,3 +166,10 @@ The partial load (windows 43.4% and 44.0%) is inside the 45% limit but
 0.7 points above the 43% aimed at. With the register files added at their
 estimated 8.1 mW, the estimates are 22.81 mW full, 39.3% idle and 63.7%
 partial.
+
+The metrics script read SLVT 13.4% of 52,871 cells, utilization 55.99% at
+the start and 60.50% at the end, and flops at 373.9 to 511.6 ps of
+insertion at SS (skew 137.7 ps). The integration views were read back by
+``make views-check``, whose timing checks agreed with the database at SS,
+FF and TT; the rest of its output had not been read when this record was
+written. ``runs/sao_routed.png`` is this run's layout picture.

@@ -8,7 +8,7 @@ CCSAO candidates and their rate-distortion costs to the entropy coder. It is
 one flat ASAP7 macro (`sao_top`) on one 1.06 GHz clock, with three CCSAO
 candidates.
 
-![Routed layout, run7 (3d659b0)](runs/sao_routed.png)
+![Routed layout, run11 (a17f41c, after its ECO)](runs/sao_routed.png)
 
 The design is **not signed off**, and release 1.0 is not made. The last
 layout that passed every check of the sign-off command is run7 (commit
