@@ -214,6 +214,18 @@ global route to extraction. The global-route stage routes the whole block
 afresh and repairs setup and hold as before, and the ECO repairs what is
 left on the extracted wires.
 
+That movement can leave registers on port paths outside the port skew
+limit of 5% of the period around the mean arrival (47.15 ps), as in run9
+and run11, where two of them sat 49 to 50 ps late at SS. So after detailed
+routing, on the extracted wires, the port-skew stage walks the clock branch
+of the farthest port register from its leaf towards the root and swaps one
+cell at a time to the next faster (or slower) threshold flavour, until
+every port register is within 40 ps of the mean. A swap keeps the cell's
+footprint and wires. It stands only if it brings the port registers closer,
+keeps the worst setup and hold slack, adds at most 5 ps to either total
+negative slack and puts no pin over its slew limit. The ECO's hold repair
+then leaves every clock buffer above a port register alone.
+
 Operand isolation holds the inputs of disabled CCSAO classifiers, idle bank
 adders and the idle decision datapath. The edge statistics keep each
 direction's class select between events, and zero the read adder inputs
