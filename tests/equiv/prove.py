@@ -52,6 +52,8 @@ class Proof:
     expect: str = "proved"
     seconds: int = 3600
     group: str = "proofs"
+    # Elaborate the unedited design too; a wrapper that reads only the edited one turns this off
+    gold: bool = True
 
 
 # Mutant edits
@@ -114,6 +116,79 @@ SELECT_BAND_ORDER = dict(
             "probe_active_enable": "u_ingest.active_enable"},
     wrapper="select_band_order.sv", gate=False)
 
+# A second classifier behind the mutant's gate, beside the design's own
+CLASSIFIER_OUTPUTS = [
+    "luma_band_valid", "luma_band_index", "luma_band_error", "luma_edge_valid", "luma_edge_category",
+    "luma_edge_error", "chroma_band_valid", "chroma_band_component", "chroma_band_index", "chroma_band_error",
+    "chroma_edge_valid", "chroma_edge_component", "chroma_edge_category", "chroma_edge_error"]
+
+
+def classifier_shadow(gate):
+    """The design with a second classifier, whose clock gate loads gate."""
+    return dict(edits=[
+        Edit("sao_decision.sv", "  output logic                         gate_classifier,\n",
+             "  output logic                         gate_classifier,\n"
+             "  output logic                         gate_shadow,\n"),
+        Edit("sao_decision.sv", "  // Issue decode\n  // Pass 1 order",
+             "  always_ff @(posedge clk) begin\n"
+             "    if (reset || reset_early) begin\n"
+             "      gate_shadow <= 1'b1;\n"
+             "    end else begin\n"
+             f"      gate_shadow <= {gate};\n"
+             "    end\n"
+             "  end\n\n"
+             "  // Issue decode\n  // Pass 1 order"),
+        Edit("sao_top.sv", "  logic                       gate_classifier;\n",
+             "  logic                       gate_classifier;\n"
+             "  logic                       gate_shadow;\n"
+             "  logic                       shadow_clk;\n"
+             "  logic [1:0]                 shadow_luma_band_valid;\n"
+             "  logic [1:0][4:0]            shadow_luma_band_index;\n"
+             "  logic [1:0][10:0]           shadow_luma_band_error;\n"
+             "  logic [1:0][3:0]            shadow_luma_edge_valid;\n"
+             "  logic [1:0][3:0][1:0]       shadow_luma_edge_category;\n"
+             "  logic [1:0][10:0]           shadow_luma_edge_error;\n"
+             "  logic                       shadow_chroma_band_valid;\n"
+             "  logic                       shadow_chroma_band_component;\n"
+             "  logic [4:0]                 shadow_chroma_band_index;\n"
+             "  logic [10:0]                shadow_chroma_band_error;\n"
+             "  logic [3:0]                 shadow_chroma_edge_valid;\n"
+             "  logic                       shadow_chroma_edge_component;\n"
+             "  logic [3:0][1:0]            shadow_chroma_edge_category;\n"
+             "  logic [10:0]                shadow_chroma_edge_error;\n"),
+        Edit("sao_top.sv", "    .gate_classifier       (gate_classifier),\n",
+             "    .gate_classifier       (gate_classifier),\n    .gate_shadow           (gate_shadow),\n"),
+        Edit("sao_top.sv", "  // Edge statistics\n",
+             "  sao_clock_gate u_cg_shadow (\n"
+             "    .clk         (clk),\n"
+             "    .enable      (gate_shadow),\n"
+             "    .test_enable (scan_en),\n"
+             "    .gated_clk   (shadow_clk)\n"
+             "  );\n\n"
+             "  sao_classifier u_shadow (\n"
+             "    .clk                       (shadow_clk),\n"
+             "    .reset                     (reset[RESET_CLASSIFIER]),\n"
+             + "".join(f"    .{name:<26}({name}),\n" for name in [
+                 "band_luma_valid", "band_luma_reconstructed", "band_luma_original", "band_chroma_valid",
+                 "band_chroma_component", "band_chroma_reconstructed", "band_chroma_original",
+                 "edge_luma_count", "edge_luma_centre", "edge_luma_original", "edge_luma_neighbour",
+                 "edge_chroma_count", "edge_chroma_component", "edge_chroma_centre", "edge_chroma_original",
+                 "edge_chroma_neighbour"])
+             + ",\n".join(f"    .{name:<26}(shadow_{name})" for name in CLASSIFIER_OUTPUTS)
+             + "\n  );\n\n  // Edge statistics\n"),
+    ],
+    probes={**{f"probe_{name}": name for name in CLASSIFIER_OUTPUTS},
+            **{f"probe_shadow_{name}": f"shadow_{name}" for name in CLASSIFIER_OUTPUTS},
+            "probe_gate_edge_stats": "gate_edge_stats", "probe_gate_band_luma": "gate_band_luma",
+            "probe_gate_band_chroma": "gate_band_chroma", "probe_active_enable": "active_enable",
+            "probe_reset": "reset"},
+    cuts=LANES + ["sao_bin_bank$*", "sao_edge_stats$*"] + EVALUATION,
+    wrapper="classifier_shadow.sv", gold=False, method="pdr")
+
+
+CLASSIFIER_SHADOW = classifier_shadow(
+    "~clear_next | ((luma_enable | chroma_enable) & (active_next | classifier_active))")
+
 PROOFS = {
     # Survivors of the mutant draw
     "select-cr-band": Proof(
@@ -137,10 +212,8 @@ PROOFS = {
         "rtl/sao_prefix_cell.sv:12: u_decision.u_select.u_window.u_compare.g_level[1].g_node[19] "
         "propagate_high stuck at 1",
         **WINDOW_BIT39),
-    "classifier-gate-clear": Proof(
-        "rtl/sao_decision.sv:312: clear_next inverted in the logic of gate_classifier",
-        [Edit("sao_decision.sv", "gate_classifier <= clear_next |", "gate_classifier <= ~clear_next |")],
-        cuts=LANES + ["sao_record$*"] + EVALUATION, group="open"),
+    "classifier-gate-shadow": Proof(
+        "rtl/sao_decision.sv:312: clear_next inverted in the logic of gate_classifier", **CLASSIFIER_SHADOW),
     "flags-unconfigured": Proof(
         "rtl/sao_ingest.sv:469: ctu_first stuck at 1 as the condition of the ctu_flags load (bit 0)",
         [Edit("sao_ingest.sv", "        ctu_flags[2] <= beat_late;\n      end\n",
@@ -155,6 +228,7 @@ PROOFS = {
     "edge-read-sampled": Proof(
         "none: the decision samples edge_read_sum only while read_valid_out of the edge statistics is high",
         **EDGE_READ_SAMPLED),
+
 
     "select-band-order": Proof(
         "none: chroma reads its band sum only when a Cr window result followed the last luma one",
@@ -187,6 +261,9 @@ PROOFS = {
     "differ-select-band": Proof(
         "none: select-cr-band without the order of window results", defines=["UNGUARDED"],
         expect="refuted", group="differ", **SELECT_CR_BAND),
+    "differ-classifier-shadow": Proof(
+        "none: classifier-gate-shadow with a gate that misses the stream activity", expect="refuted",
+        group="differ", **classifier_shadow("clear_next | ((luma_enable | chroma_enable) & active_next)")),
     "differ-eval-range": Proof(
         "none: eval-cost-range held to 36 signed bits", top="sao_class_eval", wrapper="eval_range.sv",
         defines=["COST_BITS=36"], gate=False, method="pdr", expect="refuted", group="differ"),
@@ -353,14 +430,16 @@ def gate_clocks(path, side):
 
 def build_model(proof, folder):
     """Write the AIGER model whose single bad state is a difference, or a broken property."""
-    elaborate("gold", rtl_files(), proof.top, proof.cuts, folder, proof.probes)
-    sides = ["gold"]
+    sides = []
+    if proof.gold:
+        elaborate("gold", rtl_files(), proof.top, proof.cuts, folder, proof.probes)
+        sides.append("gold")
     if proof.gate:
         elaborate("gate", gate_sources(proof, folder / "gate_rtl"), proof.top, proof.cuts, folder, proof.probes)
         sides.append("gate")
     script = [f"read_json {side}.json" for side in sides]
+    defines = " ".join(f"-D{define}" for define in proof.defines)
     if proof.wrapper:
-        defines = " ".join(f"-D{define}" for define in proof.defines)
         script += [f"read_verilog -formal -sv {defines} {HERE / proof.wrapper}",
                    f"hierarchy -top {Path(proof.wrapper).stem}", "proc", "flatten", "chformal -lower",
                    # Ports of the design that the wrapper leaves open are free inputs
