@@ -14,7 +14,6 @@ equiv:
 equiv-selftest:
 	@$(PYTHON) tests/equiv/prove.py --group differ --jobs $(EQUIV_JOBS) --out $(EQUIV_DIR)/selftest
 
-# Proofs still undecided: two survivors, and the window order that select-cr-band assumes.
-# Each runs for up to about 70 minutes.
+# The window order that select-cr-band assumes, still undecided after about 70 minutes
 equiv-open:
 	@$(PYTHON) tests/equiv/prove.py --group open --jobs $(EQUIV_JOBS) --out $(EQUIV_DIR)/open

@@ -116,6 +116,24 @@ SELECT_BAND_ORDER = dict(
             "probe_active_enable": "u_ingest.active_enable"},
     wrapper="select_band_order.sv", gate=False)
 
+EDGE_GATE_QUIET = dict(
+    cuts=LANES + ["sao_bin_bank$*"] + EVALUATION,
+    probes={"probe_clear_next": "u_decision.clear_next", "probe_active_next": "u_decision.active_next",
+            "probe_reset_early": "reset_early", "probe_reset": "reset", "probe_active_enable": "active_enable",
+            "probe_edge_luma_count": "edge_luma_count", "probe_edge_chroma_count": "edge_chroma_count",
+            "probe_luma_edge_valid": "luma_edge_valid", "probe_chroma_edge_valid": "chroma_edge_valid",
+            "probe_edge_read_valid": "edge_read_valid", "probe_edge_clear": "edge_clear",
+            "probe_gate_edge_stats": "gate_edge_stats"},
+    wrapper="edge_gate_quiet.sv", gate=False, method="pdr")
+
+EDGE_CLEAR_PAIRED = dict(
+    cuts=LANES + ["sao_bin_bank$*"] + EVALUATION,
+    probes={"probe_state": "u_decision.state", "probe_step": "u_decision.step", "probe_reset": "reset",
+            "probe_edge_clear": "edge_clear", "probe_gate_edge_stats": "gate_edge_stats",
+            "probe_luma_edge_valid": "luma_edge_valid", "probe_chroma_edge_valid": "chroma_edge_valid",
+            "probe_edge_read_valid": "edge_read_valid", "probe_reading": "u_edge_stats.reading"},
+    wrapper="edge_clear_paired.sv", gate=False, method="pdr")
+
 # A second classifier behind the mutant's gate, beside the design's own
 CLASSIFIER_OUTPUTS = [
     "luma_band_valid", "luma_band_index", "luma_band_error", "luma_edge_valid", "luma_edge_category",
@@ -197,17 +215,6 @@ PROOFS = {
     "eval-high-four": Proof(
         "rtl/sao_prefix_compare.sv:29: u_decision.u_eval.u_high_four.group_propagate[93] stuck at 0",
         **HIGH_FOUR),
-    "edge-gate-lane1": Proof(
-        "rtl/sao_top.sv:251: luma_edge_valid[4] stuck at 0 in '|luma_edge_valid' of edge_stats_active",
-        [Edit("sao_top.sv", "| (|luma_edge_valid) |", "| (|(luma_edge_valid & 8'hef)) |")],
-        cuts=LANES + ["sao_bin_bank$*", "sao_record$*"] + EVALUATION, group="open"),
-    "edge-clear-reset": Proof(
-        "rtl/sao_decision.sv:344: bit 0 of the constant in 'STATE_CLEAR: begin' inverted, in the logic of issue_edge_clear",
-        [Edit("sao_decision.sv",
-              "        issue_chroma = step < 8'd64;\n        issue_edge_clear = step == 8'd0;\n      end\n",
-              "        issue_chroma = step < 8'd64;\n      end\n"
-              "      STATE_RESET: begin\n        issue_edge_clear = step == 8'd0;\n      end\n")],
-        cuts=LANES + ["sao_bin_bank$*", "sao_record$*"] + EVALUATION, group="open"),
     "window-compare-bit39": Proof(
         "rtl/sao_prefix_cell.sv:12: u_decision.u_select.u_window.u_compare.g_level[1].g_node[19] "
         "propagate_high stuck at 1",
@@ -229,6 +236,16 @@ PROOFS = {
         "none: the decision samples edge_read_sum only while read_valid_out of the edge statistics is high",
         **EDGE_READ_SAMPLED),
 
+
+    "edge-gate-quiet": Proof(
+        "rtl/sao_top.sv:251: luma_edge_valid[4] stuck at 0 in '|luma_edge_valid' of edge_stats_active; "
+        "where only the design's gate is open, the edge statistics see no event, read request or clear",
+        **EDGE_GATE_QUIET),
+
+    "edge-clear-paired": Proof(
+        "rtl/sao_decision.sv:344: bit 0 of the constant in 'STATE_CLEAR: begin' inverted, in the logic of "
+        "issue_edge_clear; after a clear of the mutant alone, no event or read reaches the edge statistics "
+        "before the design's own clear", **EDGE_CLEAR_PAIRED),
 
     "select-band-order": Proof(
         "none: chroma reads its band sum only when a Cr window result followed the last luma one",
@@ -264,6 +281,12 @@ PROOFS = {
     "differ-classifier-shadow": Proof(
         "none: classifier-gate-shadow with a gate that misses the stream activity", expect="refuted",
         group="differ", **classifier_shadow("clear_next | ((luma_enable | chroma_enable) & active_next)")),
+    "differ-edge-gate-quiet": Proof(
+        "none: edge-gate-quiet for a gate that also leaves out the edge counts",
+        defines=["WITHOUT_COUNTS"], expect="refuted", group="differ", **EDGE_GATE_QUIET),
+    "differ-edge-clear": Proof(
+        "none: edge-clear-paired for a mutant that also clears in the idle state", defines=["IDLE_CLEAR"],
+        expect="refuted", group="differ", **EDGE_CLEAR_PAIRED),
     "differ-eval-range": Proof(
         "none: eval-cost-range held to 36 signed bits", top="sao_class_eval", wrapper="eval_range.sv",
         defines=["COST_BITS=36"], gate=False, method="pdr", expect="refuted", group="differ"),
