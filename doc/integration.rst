@@ -13,14 +13,18 @@ Views
 View                       Made by
 =========================  ==================================================
 GDS                        ``make gds``, streamed with KLayout using the
-                           platform layer map; the SRAMs are black boxes
-LEF abstract               ``make finish``
-Liberty (SS, FF)           ``make views``, one OpenROAD session per corner,
-                           with ideal input drivers
-Netlist                    ``make finish``, the final netlist with scan
-SPEF                       ``make finish``, extracted from the final layout
-SDC                        ``constraints/sao_func.sdc`` and
-                           ``constraints/sao_shift.sdc``
+                           platform layer map; the register files are black
+                           boxes
+LEF abstract               ``make finish``, with the pins, the M9 supply pins
+                           and obstructions over the occupied layers
+Liberty (SS, FF, TT)       ``make views``, one OpenROAD session per corner,
+                           from an SDC without a driving cell
+Netlist                    ``make finish`` (logic cells) and ``make views``
+                           (with taps, fill and supply pins)
+SPEF                       ``make views``, one file per corner
+SDC                        ``make views``, one file per mode (``func``,
+                           ``shift``), with the port budgets as numbers and
+                           nothing sourced
 =========================  ==================================================
 
 All of them land in ``build/sao/final/``.
