@@ -72,9 +72,9 @@ $(eval $(call sao_stamp,cts,flow/cts.tcl $(SAO_CORNERS) $(SAO_SDC),place))
 $(eval $(call sao_stamp,chains,flow/clock_chains.tcl flow/delay_chains.tcl $(SAO_CORNERS) $(SAO_SDC),cts))
 $(eval $(call sao_stamp,grt,flow/global_route.tcl $(SAO_CORNERS) $(SAO_SDC),chains))
 $(eval $(call sao_stamp,route,flow/detail_route.tcl $(SAO_CORNERS) $(SAO_SDC),grt))
-$(eval $(call sao_stamp,skew,flow/route_rc.tcl flow/port_skew.tcl flow/port_registers.tcl $(SAO_CORNERS) $(SAO_SDC),route))
-$(eval $(call sao_stamp,eco,flow/eco.sh flow/eco.tcl flow/port_registers.tcl $(SAO_CORNERS) $(SAO_SDC),skew))
-$(eval $(call sao_stamp,finish,flow/finish.tcl $(SAO_CORNERS),eco))
+$(eval $(call sao_stamp,eco,flow/route_rc.tcl flow/eco.sh flow/eco.tcl flow/port_registers.tcl $(SAO_CORNERS) $(SAO_SDC),route))
+$(eval $(call sao_stamp,skew,flow/port_skew.tcl flow/port_registers.tcl $(SAO_CORNERS) $(SAO_SDC),eco))
+$(eval $(call sao_stamp,finish,flow/finish.tcl $(SAO_CORNERS),skew))
 $(eval $(call sao_stamp,gds,flow/gds.py,finish))
 $(eval $(call sao_stamp,views,flow/views.tcl flow/views_func.sdc flow/views_mode.tcl flow/views_layout.tcl \
   flow/port_slack.tcl flow/load.tcl $(SAO_CORNERS) $(SAO_SDC),finish))
@@ -110,14 +110,14 @@ $(SAO_BUILD_DIR)/grt.odb: $(SAO_STAMP_DIR)/grt.sha | $(SAO_BUILD_DIR)/chains.odb
 $(SAO_BUILD_DIR)/route.odb: $(SAO_STAMP_DIR)/route.sha | $(SAO_BUILD_DIR)/grt.odb
 	$(call sao_run,route,$(OPENROAD) -no_init -exit flow/detail_route.tcl)
 
-$(SAO_BUILD_DIR)/skew.odb: $(SAO_STAMP_DIR)/skew.sha | $(SAO_BUILD_DIR)/route.odb
+$(SAO_BUILD_DIR)/eco.odb: $(SAO_STAMP_DIR)/eco.sha | $(SAO_BUILD_DIR)/route.odb
 	$(call sao_run,route_rc,$(OPENROAD) -no_init -exit flow/route_rc.tcl)
-	$(call sao_run,port_skew,$(OPENROAD) -no_init -exit flow/port_skew.tcl)
-
-$(SAO_BUILD_DIR)/eco.odb: $(SAO_STAMP_DIR)/eco.sha | $(SAO_BUILD_DIR)/skew.odb
 	$(call sao_run,eco,OPENROAD=$(OPENROAD) sh flow/eco.sh)
 
-$(SAO_FINAL)/$(RTL_TOP).odb: $(SAO_STAMP_DIR)/finish.sha | $(SAO_BUILD_DIR)/eco.odb
+$(SAO_BUILD_DIR)/skew.odb: $(SAO_STAMP_DIR)/skew.sha | $(SAO_BUILD_DIR)/eco.odb
+	$(call sao_run,port_skew,$(OPENROAD) -no_init -exit flow/port_skew.tcl)
+
+$(SAO_FINAL)/$(RTL_TOP).odb: $(SAO_STAMP_DIR)/finish.sha | $(SAO_BUILD_DIR)/skew.odb
 	$(call sao_run,finish,$(OPENROAD) -no_init -exit flow/finish.tcl)
 
 SAO_GDS_LEFS  = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

@@ -1,7 +1,7 @@
 # Timing ECO on the routed sao_top: threshold swaps for setup, slew and hold, then repair on
 # extracted parasitics and an incremental detailed route if that repair touches any net
 source [file join [file dirname [info script]] load_corners.tcl]
-read_db $build_dir/skew.odb
+read_db $build_dir/route.odb
 source $flow_dir/rc.tcl
 set ::clock_tree_built 1
 read_sdc $constraint_dir/sao_flow.sdc

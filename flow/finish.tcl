@@ -1,6 +1,6 @@
 # Fill, final database, netlist, abstract and parasitics of sao_top
 source [file join [file dirname [info script]] load_corners.tcl]
-read_db $build_dir/eco.odb
+read_db $build_dir/skew.odb
 set final_dir $build_dir/final
 file mkdir $final_dir
 

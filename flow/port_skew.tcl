@@ -1,6 +1,6 @@
 # Port registers' clock arrival, brought towards the mean by threshold swaps in their clock branch
 source [file join [file dirname [info script]] load_corners.tcl]
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 source $flow_dir/rc.tcl
 set ::clock_tree_built 1
 read_sdc $constraint_dir/sao_flow.sdc
@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 # routed parasitics are read again after each swap.
 proc read_routed_parasitics {} {
   foreach corner $::corners {
-    read_spef -corner $corner $::build_dir/route.spef
+    read_spef -corner $corner $::build_dir/eco_after.spef
   }
 }
 read_routed_parasitics
