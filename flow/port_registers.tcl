@@ -32,8 +32,9 @@ proc port_registers {block} {
   set inputs {}
   set outputs {}
   foreach bterm [$block getBTerms] {
-    # The reset and scan ports reach every register and are held or untimed in the functional mode.
-    if {[$bterm getSigType] ne "SIGNAL" || [regexp {^(clk|rst_n|scan_)} [$bterm getName]]} continue
+    # scan_en reaches every register and is held in the functional mode. scan_in and scan_out carry
+    # budgets there, so the ends of the eight chains are port registers too.
+    if {[$bterm getSigType] ne "SIGNAL" || [regexp {^(clk|scan_en)$} [$bterm getName]]} continue
     if {[$bterm getIoType] eq "INPUT"} {
       lappend inputs [$bterm getNet]
     } else {
