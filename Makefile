@@ -51,9 +51,12 @@ include tests/equiv.mk
 
 # Full sign-off: the flow to GDS and views, the sign-off command, then the project's own scripts.
 # The scripts run whatever the command's verdict, and the target fails if either failed.
+# SIGNOFF_FLAGS=--release applies the release bars in the same run.
+SIGNOFF_FLAGS ?=
+
 signoff: flow
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) -k scan-shift reset-xstate power power-selftest metrics metrics-selftest layout-image \
 	  views-check views-check-selftest || status=1; \
 	exit $$status
