@@ -168,10 +168,11 @@ if {[info exists ::env(METRICS_BAD)]} {
     }
   }
 
-  # Inverters stay, since taking one out would turn its sinks over.
+  # Buffers and the chains' delay cells go; inverters stay, since taking one out would turn its
+  # sinks over.
   set bypassed 0
   foreach inst [lindex [clock_tree $block clk] 0] {
-    if {![string match *BUF* [[$inst getMaster] getName]]} continue
+    if {![regexp {BUF|^HB} [[$inst getMaster] getName]]} continue
     set output [$inst getFirstOutput]
     foreach term [$inst getITerms] {
       if {[$term isInputSignal]} {
