@@ -7,10 +7,13 @@ listed below with the fix made in the plan and the test or run that covers
 it. A second reading of the plan and the requirements added case S1.
 
 Every test and run named below for R1 to R11 and S1 has passed. For the
-clock section, C1 to C7, the tree and global-route trials passed, but the
-routed layout of the chains flow (run9) missed setup by 21.9 ps and hold
-by 17.7 ps before its ECO, as C4 expected, and its ECO did not finish
-(runs/run9.rst). The bench runs pass on the RTL
+clock section, C1 to C7, the tree and global-route trials passed. The
+routed layout of the chains flow (run9, and run12 again) missed setup by
+21.9 ps and hold by 17.7 ps before its ECO, as C4 expected, and left two
+port registers 49 to 50 ps from the mean clock arrival. In run12, the
+release run, the ECO and the port-skew stage after it brought the same
+layout to setup +12.3 ps, hold +4.3 ps and port skew 35.5 ps in the
+sign-off command, which passed (runs/run12.rst). The bench runs pass on the RTL
 and, in the sign-off gate simulation of run7 (one ``make signoff`` from a
 clean checkout), on the synthesized and the routed netlist from random and
 all-ones starts (R3). In the same sign-off run the routed layout met setup
@@ -185,12 +188,12 @@ reviewer's, from OpenSTA on the ASAP7 Liberty views with lumped loads.
        0.6 ps for a BUFx12f, so 1 fF more on each net moves a two-cell
        chain by about 18 ps.
      - major
-     - None in the flow beyond timing on global-route wires and the ECO's
-       repair on extracted wires. The case holds: on g1 the chain ends
+     - None in the flow beyond timing on global-route wires, the ECO's
+       repair on extracted wires and the port-skew stage after it. The case holds: on g1 the chain ends
        came out 3.6 to 56.0 ps earlier at SS once extracted, and the
        layout missed setup by 28.7 ps and hold by 19.9 ps before its ECO.
-     - g1 (``runs/clock_chains.rst``), and sign-off setup and hold on the
-       layout.
+     - g1 (``runs/clock_chains.rst``), and sign-off setup, hold and port
+       skew on run12's layout (``runs/run12.rst``).
    * - C5
      - The handshake registers leave reset one cycle before the units
        behind them, so a beat offered at once would be lost.

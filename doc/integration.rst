@@ -88,22 +88,26 @@ tree should deliver ``clk`` to the pin so that the block's registers see
 the latency that the Liberty view states, since the port budgets count
 from there.
 
-Clock arrival at the block's clock pins, from run9's routed layout before
-its ECO (``make metrics`` on the extracted wires):
+Clock arrival at the block's clock pins, from run12, the release run
+(``make metrics`` on the final layout and its extraction):
 
 ================  ==================  ========  ====================
 Corner            Flops               Skew      Register files
 ================  ==================  ========  ====================
-SS                374.0 to 510.4 ps   136.4 ps  359.4 to 404.8 ps
-FF                205.2 to 273.3 ps   68.1 ps   194.3 to 219.0 ps
+SS                373.9 to 511.6 ps   137.7 ps  360.0 to 404.9 ps
+FF                205.1 to 273.8 ps   68.7 ps   194.5 to 219.0 ps
 ================  ==================  ========  ====================
 
-The Liberty views carry the clock's insertion inside their port arcs, timed
-from the ``clk`` pin with an ideal edge, so the chip's tree sees the block
-as a set of arcs from its own clock pin. The last layout that passed hold
-in sign-off (run7) left +5.7 ps at FF, which is the margin the chip's flat
-timing has to keep. run9's layout has not yet passed its ECO, so its hold
-margin is not known.
+The mean arrival over the registers, which the port budgets count from, is
+392.5 ps at SS, 278.2 ps at TT and 214.6 ps at FF, and every register on a
+port path lies within 35.5 ps of it (the limit is 47.15 ps). The Liberty
+views carry the clock's insertion inside their port arcs, timed from the
+``clk`` pin with an ideal edge, so the chip's tree sees the block as a set
+of arcs from its own clock pin. run12 leaves +4.3 ps of hold at FF inside
+the block (setup +12.3 ps at SS), which is the margin the chip's flat
+timing has to keep. Flat timing at a chip level has been seen to read hold
+inside a block a few ps worse than the block alone, so the chip team
+should time the block flat with its own tree.
 
 Reset
 -----
@@ -136,10 +140,27 @@ nets alternating at a pitch of 6.48 µm across the whole block. The top must
 connect its grid to every strap it crosses, with enough bumps or straps
 that its own drop leaves room for the block's.
 
-The last measured static drop is that of run7, 1.77% of the supply on the
-worse rail at TT with the register-file estimates, so the top has about
-1.2% of the 3% limit for its own grid and bumps. run9's layout has no
-drop analysis yet.
+The block's static drop in run12 is 1.49% of the supply on VSS and 1.35%
+on VDD, at TT with the register-file estimates and with ideal supplies on
+every M9 pin shape, so the top has about 1.5% of the 3% limit for its own
+grid and bumps.
+
+Power
+-----
+
+Standard-cell power at TT from the testbench's own activity on run12's
+final netlist and extraction:
+
+============  ===========  =====================================
+Load          Cells only   With register files (estimate)
+============  ===========  =====================================
+full          14.71 mW     22.81 mW
+idle          0.86 mW      8.96 mW
+partial       6.43 mW      14.53 mW
+============  ===========  =====================================
+
+The register files are added at their estimated 1.2, 0.9 and 0.6 mW each
+(8.1 mW for the eight), since their views carry placeholder power.
 
 Not checked, and estimates
 --------------------------

@@ -24,6 +24,7 @@ g3           c022d53  chains stage        -       -       -        -         -  
 g4           c022d53  global route        +0.17   0       +10.0    0         -    10,246
 run9         ae16bca  detailed route      -21.9   -21.9   -17.7    0         0    10,246
 run11        a17f41c  ECO, finish         +10.6   0       +4.3     -         0    10,247
+run12        2dc875e  GDS, sign-off       +12.3   0       +4.3     0         0    10,166
 ===========  =======  ==================  ======  ======  =======  ========  ===  ========
 
 run2, run5, run6 and run7 figures are the sign-off command's (extracted,
@@ -50,6 +51,9 @@ flow. g1's figures are the ECO's extraction of its routed database, with
 the area at global route. run9 is a clean run of commit ae16bca through detailed route;
 its figures are the ECO's extraction, with the area at global route, and
 its ECO did not finish (``run9.rst``). run11 is the ECO on run9's routed database,
-with the sign-off command's slack on it; its clocks group failed on port skew (``run11.rst``). Records: ``synthesis.rst`` (synth-n4 and the
+with the sign-off command's slack on it; its clocks group failed on port skew (``run11.rst``). run12 is the
+release run of 1.0: one clone and build folder from an empty start, with
+the port-skew stage after the ECO, and ``SIGNOFF PASS`` under the release
+bars (``run12.rst``). Records: ``synthesis.rst`` (synth-n4 and the
 candidate count), ``early_constraints.rst`` (early-1),
 ``placement.rst`` (run1), ``mutants.rst``, ``gatesim.rst`` and ``clock_tree.rst`` (run2, run3).

@@ -8,87 +8,77 @@ CCSAO candidates and their rate-distortion costs to the entropy coder. It is
 one flat ASAP7 macro (`sao_top`) on one 1.06 GHz clock, with three CCSAO
 candidates.
 
-![Routed layout, run11 (a17f41c, after its ECO)](runs/sao_routed.png)
+![Routed layout, run12 (2dc875e, the release run)](runs/sao_routed.png)
 
-The design is **not signed off**, and release 1.0 is not made. The last
-layout that passed every check of the sign-off command is run7 (commit
-3d659b0, `SIGNOFF PASS sao: 29 passed`), whose partial-load power missed
-its limit. The flow has since rebuilt the clock tree's latency-balancing
-chains from delay cells on global-route wires (the chains stage). run9, a
-clean `make signoff` of commit ae16bca, routed that flow with 0 violations
-and reads a partial load of 43.7% of full load on its routed wires, inside
-the 45% limit, but misses setup and hold before its ECO. run11, its ECO, routes only the
-nets that the ECO touches and passes the command's slack, but the routed
-clock tree leaves port skew over its limit, and no layout of the current
-flow has yet passed the whole sign-off command.
+Release 1.0 is commit 2dc875e. `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release` of that commit (run12, runs/run12.rst) ended
+`SIGNOFF PASS sao: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults` under the release bars, and every own script and
+self-test passed. The design is signed off, and nothing is open in
+`signoff/pending`. run12's build folder started empty on this machine, and
+its flow stages ran under earlier commits whose inputs to them are the same
+by content as 2dc875e's; a first `make signoff` of fbf6ecb failed only on
+the metrics self-test, whose bad copy 2dc875e mends.
 
 ## Targets and results
 
-All figures are from run7 (commit 3d659b0), the last signed-off layout:
-the sign-off command's or those of `make signoff`'s own scripts on the final
-netlist. The partial-load row also gives run9's routed figure.
+All figures are from run12 (commit 2dc875e): the sign-off command's, or
+those of `make signoff`'s own scripts on the final netlist.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Clock at SS with OCV and uncertainty | 943 ps | setup +10.8 ps (SS), hold +5.7 ps (FF), extracted |
+| Clock at SS with OCV and uncertainty | 943 ps | setup +12.3 ps (SS), hold +4.3 ps (FF), extracted |
 | Cycles per CTU, input always valid | at most 9,000 | 8,531 |
-| Size | about 48,000 cells | 47,246 synthesized, 44,924 logic cells |
-| SLVT share | at most 28% | 13.4% of 52,847 cells |
-| Utilization | 56% at the start | 55.99% at the start, 60.68% final |
+| Size | about 48,000 cells | 47,246 synthesized, 44,924 logic cells, 52,871 placed |
+| SLVT share | at most 28% | 13.4% of 52,871 cells |
+| Utilization | 56% at the start | 55.99% at the start, 60.50% final |
 | Flops behind clock gates | at least 90% | 98.9% (9,968 of 10,080) |
-| Clock insertion, skew (SS) | | 400 to 510 ps at the flops, skew 109 ps; SRAMs 369 to 403 ps |
-| Clock-pin slew at TT, port skew | 60 ps, 47.2 ps | 46.1 ps, 40.7 ps |
-| Static IR drop per rail | at most 3% | 1.77% |
-| Idle power | at most 15% of full load | 10.3% (1.62 of 15.78 mW) |
-| Partial-load power | at most 45% of full load | **47.7%** (7.53 mW); 46.7% with the corrected windows; run11 (a17f41c, chains flow after its ECO) 43.7% |
+| Clock insertion, skew (SS) | | 373.9 to 511.6 ps at the flops, skew 137.7 ps; register files 360.0 to 404.9 ps |
+| Clock-pin slew at TT, port skew | 60 ps, 47.15 ps | 45.1 ps, 35.5 ps |
+| Static IR drop per rail | at most 3% | 1.49% (VSS), 1.35% (VDD) |
+| Idle power | at most 15% of full load | 5.9% (0.863 of 14.707 mW) |
+| Partial-load power | at most 45% of full load | 43.7% (6.426 mW) |
 | Routing, DRC, LVS, equivalence, RTL | sign-off | pass, 0 router violations |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 99.8%; 27 of 30, 15 of 20 |
 | Scan shift, eight chains | every chain shifts | 8 of 8, 1,260 flops each |
 | Control outputs known after reset | four-state | pass |
 
 Power is that of the standard cells at TT from the testbench's own
 activity on the routed netlist with its SPEF (`make power`). The register
-files have placeholder power tables and are left out of the shares.
+files have placeholder power tables and are left out of the shares. With
+them added at their estimated 8.1 mW, the estimates are 22.81 mW at full
+load, 39.3% idle and 63.7% partial.
 
-### Proposed outline for RTL freeze
-
-From the scan-inserted netlist of the final RTL and flow (run7, 47,246
-cells as the sign-off's size check counts them) plus the eight register
-files, at a 3:2 core and 56% starting utilization:
-
-| | Width | Height | Area |
-|---|---|---|---|
-| Die | 165.240 µm | 110.160 µm | 18,203 µm² |
-| Core | 158.760 µm | 105.840 µm | 16,803 µm² |
-
-The requirements plan nine macros. With three CCSAO candidates the design
-has eight register files, and the outline holds those eight.
+The die is 165.240 x 110.160 µm (18,203 µm²) with a core of 158.760 x
+105.840 µm, set at RTL freeze from a 3:2 core and 56% starting
+utilization. The requirements plan nine macros. With three CCSAO
+candidates the design has eight register files, and the outline holds
+those eight.
 
 ## Closed and open
 
-Closed: specification, reference model, full-size RTL, testbench, coverage
-(100% of lines, 99.8% of branches), mutants (90% over all modules, 75% in
-control logic), constraints by mode, the flow from synthesis to GDS with
-scan, clock tree, ECO and views, one `make signoff` from a clean checkout,
-and every check of the sign-off command on run7: setup and hold, clocks,
-electrical, DRC, LVS, routing, equivalence, RTL comparison, crossings, IR
-drop and the gate-level runs. Scan shift, reset four-state, idle power,
-SLVT share and gated flops pass. Each finding of the plan's review has
-its test or run passing. The clock-section findings C1 to C7 rest partly
-on run9, which has no sign-off (doc/design_review.rst).
+Closed: specification, reference model, full-size RTL, testbench,
+coverage, mutants, constraints by mode, the flow from synthesis to GDS with
+scan, clock tree, latency-balancing chains, ECO, port-skew stage and views,
+one `make signoff` from an empty build folder, and every check of the
+sign-off command on run12 under the release bars. Scan shift, reset
+four-state, power, SLVT share, gated flops and the read-back of the
+integration views pass. Each finding of the plan's review has its test or
+run (doc/design_review.rst).
 
-Partial-load power passes on run11, the ECO's layout of the chains flow:
-43.7% of full load (limit 45%, idle 5.9%), 0.7 points above the 43% that
-was aimed at (runs/run11.rst).
+Nothing is listed in `signoff/pending`. What stays weak, though no check
+misses:
 
-Open, each in `signoff/pending`:
-
-- `sao:clocks:port_skew/func/SS/clk`: run11, run9's routed layout after the ECO, passes the
-  command's slack (setup +10.6 ps, hold +4.3 ps), electrical and routing
-  groups, but two port registers sit over the port skew limit (50.0 ps
-  against 47.15 ps). The miss comes from the chains flow's routed clock
-  tree and was there before the ECO (49.3 ps). Every other check of the
-  full `signoff run` passed on run11 (`SIGNOFF FAIL sao: 28 passed;
-  failed: clocks`, runs/run11.rst).
+- The hold margin at FF is 4.3 ps, thinner than run7's 5.7 ps, and the
+  chip's flat timing has to keep it (doc/integration.rst).
+- The mutant scores are one above each bar. The eight survivors are the
+  same in every run, and seven of them are proved equivalent by our own
+  proofs (`make equiv`); the command's own proofs decide within a minute,
+  so how many it replaces can vary (runs/mutants.rst).
+- Detailed routing takes 1.5 hours on this machine at eight threads, with
+  17,929 markers after the first pass, most of them on M2. The ECO routes
+  in about an hour. Both are slow for a block of this size and were not
+  looked into.
 
 The ECO stage reads the routed database with parasitics extracted in a
 session of its own, since extraction drops the router's patches and a route
@@ -98,13 +88,15 @@ Only when setup or hold still miss, judged with scan_en held as in each
 sign-off mode, does it add cells and route the touched nets in one
 incremental pass and passes near the markers. `flow/eco.sh` retries it when
 the router stops on a pin without an access point (DRT-1231), with that
-pin's net routed again (runs/run11.rst).
+pin's net routed again. The port-skew stage then swaps clock buffers above
+the latest port registers to a faster threshold flavour, which also
+changes no wire, until every port register is within 40 ps of the mean
+clock arrival (runs/run12.rst).
 
-The views for chip integration (Liberty at SS, FF and TT, the LEF abstract
-with its M9 supply pins, netlists with and without physical cells, SPEF by
-corner and one SDC per mode) are built by `make views` and read back by
-`make views-check`. They were read back once, on run9's routed layout
-before its ECO, and agreed with the database (runs/run9.rst). doc/integration.rst
+The views for chip integration (GDS, the LEF abstract with its M9 supply
+pins, Liberty at SS, FF and TT, netlists with and without physical cells,
+SPEF by corner and one SDC per mode) are built by `make views` and read
+back by `make views-check`, which passed on run12. doc/integration.rst
 gives the integration notes.
 
 ## Building and testing
@@ -116,7 +108,7 @@ KLayout, Python 3 with pytest, and the ASAP7 platform under `$FLOW_HOME`.
 `signoff` is the project's sign-off; only SIGNOFF PASS is signed off.
 `make ci` runs its function checks (ten cores) and the flow through
 global placement (four) side by side. A run of `.ci/run` from a fresh clone
-of 9cdbb4e with an empty HOME passed in 1,362 s, beside an eight-thread ECO
+of 111c802 with an empty HOME passed in 843 s, beside an eight-thread ECO
 on the same machine.
 
 | Command | Does |
@@ -137,8 +129,10 @@ on the same machine.
 
 Each own script has a `-selftest` target that feeds it a bad input and
 expects it to fail. A stage runs again when the content of its inputs
-changes. Detailed routing takes about 3.2 hours and 21 GB at eight threads
-(`NUM_CORES=8`) on the chains flow, and an ECO route about an hour; results repeat exactly at a fixed thread count.
+changes. On this machine at eight threads (`NUM_CORES=8`), the flow takes about
+30 minutes to global route, 1.5 hours and 21 GB in detailed routing and
+about an hour in the ECO, and `signoff run` with the own scripts about 35
+minutes (run12); results repeat exactly at a fixed thread count.
 `runs/signoff.csv` is written by `signoff run --record`.
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
