@@ -10,7 +10,7 @@ candidates.
 
 ![Routed layout, run12 (2dc875e, the release run)](runs/sao_routed.png)
 
-Release 1.0 is commit 2dc875e. `make signoff NUM_CORES=8
+Release 1.0 is commit 2dc875e (tag `v1.0`). `make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--release` of that commit (run12, runs/run12.rst) ended
 `SIGNOFF PASS sao: 29 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults` under the release bars, and every own script and
@@ -76,9 +76,10 @@ misses:
   proofs (`make equiv`); the command's own proofs decide within a minute,
   so how many it replaces can vary (runs/mutants.rst).
 - Detailed routing takes 1.5 hours on this machine at eight threads, with
-  17,929 markers after the first pass, most of them on M2. The ECO routes
-  in about an hour. Both are slow for a block of this size and were not
-  looked into.
+  17,929 markers after the first pass, most of them on M2, where much of
+  the wire lies while M5 to M7 carry little. The ECO routes in about an
+  hour, with one retry for a pin without an access point. Neither was
+  looked into beyond the router's marker counts.
 
 The ECO stage reads the routed database with parasitics extracted in a
 session of its own, since extraction drops the router's patches and a route
