@@ -136,10 +136,10 @@ partial load (limit 45%)          **47.7%**     43.7%         43.7%
 
 Hold at FF is 1.4 ps thinner than run7's. The chains flow's routed tree
 left 22 endpoints missing hold by up to 17.7 ps before the ECO, and the ECO
-repairs hold only up to its own targets (swaps to +3 ps, new cells with a
-5 ps margin in its own timing, which reads a few ps more pessimistic than
-the command's), so it stops close to zero by design rather than at run7's
-margin. The port-skew stage left hold where the ECO put it.
+repairs hold only up to its own targets (swaps to +3 ps, then new cells
+with a 5 ps margin in the resizer's view), so it stops close to zero rather
+than at run7's margin. Its own extraction read +4.32 ps afterwards, as the
+command did. The port-skew stage left hold where the ECO put it.
 
 The worst setup path runs from ``rst_n`` to ``u_record.tail_valid`` and
 the worst hold path from ``u_ingest.ctu_flags[2]`` to
