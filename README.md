@@ -109,8 +109,7 @@ KLayout, Python 3 with pytest, and the ASAP7 platform under `$FLOW_HOME`.
 `signoff` is the project's sign-off; only SIGNOFF PASS is signed off.
 `make ci` runs its function checks (ten cores) and the flow through
 global placement (four) side by side. A run of `.ci/run` from a fresh clone
-of 111c802 with an empty HOME passed in 843 s, beside an eight-thread ECO
-on the same machine.
+of eeffd35 with an empty HOME passed in 908 s.
 
 | Command | Does |
 |---|---|
