@@ -68,7 +68,7 @@ $(eval $(call sao_stamp,pdn,flow/pdn.tcl $(SAO_SETTINGS),floorplan))
 $(eval $(call sao_stamp,place_global,flow/place_global.tcl flow/rc.tcl $(SAO_SDC) $(SAO_SETTINGS),pdn))
 $(eval $(call sao_stamp,scan_stitch,flow/scan_stitch.tcl $(SAO_SETTINGS),place_global))
 $(eval $(call sao_stamp,place,flow/place.tcl flow/rc.tcl flow/layout_image.py $(SAO_SDC) $(SAO_SETTINGS),scan_stitch))
-$(eval $(call sao_stamp,cts,flow/cts.py flow/cts.tcl flow/clock_route_settings.tcl $(SAO_CORNERS) $(SAO_SDC),place))
+$(eval $(call sao_stamp,cts,flow/cts.py flow/cts.tcl flow/cts_repair.tcl flow/clock_route_settings.tcl $(SAO_CORNERS) $(SAO_SDC),place))
 $(eval $(call sao_stamp,chains,flow/clock_chains.tcl flow/delay_chains.tcl flow/clock_route_settings.tcl $(SAO_CORNERS) $(SAO_SDC),cts))
 $(eval $(call sao_stamp,grt,flow/global_route.tcl flow/clock_route_settings.tcl $(SAO_CORNERS) $(SAO_SDC),chains))
 $(eval $(call sao_stamp,route,flow/detail_route.tcl $(SAO_CORNERS) $(SAO_SDC),grt))
@@ -100,6 +100,7 @@ $(SAO_BUILD_DIR)/placed.odb: $(SAO_STAMP_DIR)/place.sha | $(SAO_BUILD_DIR)/scan.
 
 $(SAO_BUILD_DIR)/cts.odb: $(SAO_STAMP_DIR)/cts.sha | $(SAO_BUILD_DIR)/placed.odb
 	$(call sao_run,cts,$(OPENROAD) -python -exit flow/cts.py)
+	$(call sao_run,cts_repair,$(OPENROAD) -no_init -exit flow/cts_repair.tcl)
 
 $(SAO_BUILD_DIR)/chains.odb: $(SAO_STAMP_DIR)/chains.sha | $(SAO_BUILD_DIR)/cts.odb
 	$(call sao_run,chains,$(OPENROAD) -no_init -exit flow/clock_chains.tcl)

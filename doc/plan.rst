@@ -201,7 +201,23 @@ builder from their load. A fine gate with its 40 or so registers therefore
 drives one BUFx8 and two leaves, where the tree builder's default of 15 sinks a
 region gave it about seven BUFx12f, most of them driving eight registers or
 fewer. That default tree drew 7.2 of the block's 15.8 mW, half of it in
-buffers whose loads were a few fF. The tree builder balances the branches
+buffers whose loads were a few fF. The tree builder sizes a leaf from its load
+alone, and with regions of 40 some leaves of 17 to 56 registers spread over up
+to 74 µm: run13 routed 362 register clock pins over the 60 ps limit at TT,
+116 ps at worst, behind 14 leaves whose own outputs were 35 to 59 ps. So
+after the tree, every clock net whose slowest register clock pin is over
+38 ps at SS on the placement estimate is split in two along the longer side of
+its loads, the far half on a new buffer of the leaf's size, each buffer at the
+middle of its half, for up to three rounds. Only a net driven by a buffer is
+split, since the new buffer joins the buffer's input net, and a net driven by a
+clock gate or left over the limit after three rounds is listed in the stage's
+log. On run13's tree no leaf at or below
+39 ps in that estimate routed above 37.2 ps at TT. The new buffers join the
+leaf's own input net, so a split leaf comes a few ps early against its
+neighbours, which the repair below sees. The tree's buffers and nets are
+made through the database, and the timer in that session kept stale slews and
+left hold 35 ps short, so setup and hold are repaired in a second session that
+reads the saved tree. The tree builder balances the branches
 behind two levels of gates with chains of its branch buffer near the root,
 so the insertion delay at the registers is about 390 to 515 ps at SS
 (run13). Setup and hold are then

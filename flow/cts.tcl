@@ -1,4 +1,5 @@
-# Clock tree of sao_top, then setup and hold repair at the slow and fast corners together
+# Clock tree of sao_top, with its leaf split and register-file clock buffers
+# Timing repair on the tree follows in a session of its own (flow/cts_repair.tcl).
 # flow/cts.py has read the libraries and the database already, since the tree builder's leaf size
 # can only be set once a database is loaded.
 if {![info exists ::cts_preloaded]} {
@@ -46,6 +47,104 @@ puts "register-file clock pins taken off the tree: [llength $macro_clock_pins]"
 # Tree
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -repair_clock_nets
+
+# Leaf split
+# A clock net whose worst register clock pin is slower than cts_leaf_slew_limit (ps, slow corner,
+# placement estimate) gets a second buffer of its size: its loads are sorted along the longer side
+# of their bounding box, the far half moves to the new buffer, and each buffer stands at the
+# centre of its half. The estimate is taken again after each round.
+proc slow_leaves {} {
+  estimate_parasitics -placement
+  # Buffers and nets made through the database leave the timer's delays as they were.
+  sta::delays_invalid
+  set worst {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set slew [get_property $pin slew_max]
+    if {![dict exists $worst $net] || $slew > [lindex [dict get $worst $net] 0]} {
+      dict set worst $net [list $slew [get_nets -of_objects $pin]]
+    }
+  }
+  set slow {}
+  dict for {net entry} $worst {
+    lassign $entry slew sta_net
+    if {$slew > $::cts_leaf_slew_limit} {
+      lappend slow [list $net $slew $sta_net]
+    }
+  }
+  return $slow
+}
+proc split_leaves {round slow} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach entry $slow {
+    lassign $entry net worst sta_net
+    set driver ""
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } elseif {[$term isInputSignal]} {
+        set box [[$term getInst] getBBox]
+        lappend loads [list $term [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $loads] < 2} {
+      puts [format "leaf %s at %.1f ps is not split: no buffer with two loads drives it" [$net getName] $worst]
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    set near [lrange $loads 0 [expr {$half - 1}]]
+    set far [lrange $loads $half end]
+    set index [incr ::leaf_split_count]
+    set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_split_$index"]
+    set leaf [odb::dbNet_create $block "clknet_split_$index"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $leaf
+    foreach load $far {
+      set term [lindex $load 0]
+      $term disconnect
+      $term connect $leaf
+    }
+    foreach {inst half_loads} [list $driver $near $buffer $far] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $half_loads {lindex $load 1}]] / double([llength $half_loads]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $half_loads {lindex $load 2}]] / double([llength $half_loads]))}]
+      $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+      $inst setPlacementStatus PLACED
+    }
+    puts [format "leaf split %d: %s at %.1f ps, %d loads to %s and %d to %s" $round [$net getName] \
+      $worst [llength $near] [$driver getName] [llength $far] [$buffer getName]]
+    # Reading the halves' slews here brings the timer's graph up to date with the new buffer; the
+    # next round's estimate went on reading the slews from before the split without it.
+    set now [lmap half_net [list $sta_net [get_nets [$leaf getName]]] {
+      tcl::mathfunc::max 0 {*}[lmap pin [get_pins -of_objects $half_net -filter "direction==input"] {
+        get_property $pin slew_max
+      }]
+    }]
+    puts [format "leaf split %d: now %.1f and %.1f ps before the next estimate" $round {*}$now]
+    incr count
+  }
+  return $count
+}
+set ::clock_tree_built 1
+read_sdc $constraint_dir/sao_flow.sdc
+set ::leaf_split_count 0
+for {set round 1} {$round <= $cts_leaf_split_rounds} {incr round} {
+  set split [split_leaves $round [slow_leaves]]
+  puts "leaf split round $round: $split leaves over $cts_leaf_slew_limit ps split"
+  if {$split == 0} break
+}
+set left [slow_leaves]
+puts "leaf split: $::leaf_split_count buffers added, [llength $left] leaves still over $cts_leaf_slew_limit ps"
+foreach entry $left {
+  puts [format "leaf split left: %s at %.1f ps" [[lindex $entry 0] getName] [lindex $entry 1]]
+}
 
 # Register-file clock pins back on the tree
 # Each macro hangs on its own clock net's tree (the coarse gate's output or clk) at the depth of
@@ -233,29 +332,3 @@ report_wns
 report_worst_slack -min
 utl::teeFileEnd
 write_db $build_dir/cts_tree.odb
-
-# Setup, then hold with a margin for the flat extraction at sign-off
-repair_timing -setup -repair_tns 100 -skip_last_gasp
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
-set_dont_use [get_lib_cells $hold_cells]
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-write_db $build_dir/cts.odb
-
-# Reports at both corners
-estimate_parasitics -placement
-utl::teeFileBegin $report_dir/cts_timing.rpt
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
-report_clock_skew -setup
-report_clock_skew -hold
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
-utl::teeFileEnd
-report_checks -path_delay max -fields {slew capacitance fanout} -digits 1 > $report_dir/cts_setup_path.rpt
-report_checks -path_delay min -fields {slew capacitance fanout} -digits 1 > $report_dir/cts_hold_path.rpt
