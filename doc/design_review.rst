@@ -310,3 +310,119 @@ with lumped loads and no wire resistance, on one assumed branch.
      - none as stated
      - None. run13 reads 6.4% idle and 44.7% partial, within the limits.
      - ``make power`` on run13.
+
+Clock section, fourth review
+----------------------------
+
+The clock section was reviewed a fourth time once slow leaves were split
+after the tree and timing repair moved to a second session, by a reviewer
+who saw only the requirements and the plan. The cases E1 to E10 came out of
+it. The reviewer worked them by hand, with 0.5 fF a clock pin. The trial
+split-38 is the tree stage of the split on run13's placement, taken through
+global route (``runs/run14.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - A net driven by a clock gate has no leaf size, and a new buffer on
+       the gate's input net would take half of its registers off the gate.
+     - major
+     - Only a net driven by a buffer is split. The new buffer joins that
+       buffer's input net, which lies behind the same gates. A net driven
+       by a gate is named in the stage's log and left alone. The plan now
+       says so.
+     - The stage's log of split-38 names every split with its driver, all
+       of them ``clkbuf_*`` buffers. The power run's gated share
+       (``make power``) on run14.
+   * - E2
+     - Rounds two and three read slews from a timer that keeps stale
+       values after database edits.
+     - major
+     - This happened. Without a fresh reading after each split, round two
+       found 188 leaves over the limit and round three 355, all at their
+       first slews, and the stage added 665 buffers. Each split now reads
+       its halves' slews at once, which brings the timer up to date, and
+       the rounds found 122, 11 and 5.
+     - split-38 in a fresh session: worst register clock pin 54.8 ps at SS
+       and 43.4 ps at TT on the placement estimate, against 54.0 ps at SS
+       in the loop's own last reading.
+   * - E3
+     - A spread leaf of few registers behind a weak buffer can end as up
+       to eight buffers, and the input net's own slew is not checked.
+     - minor
+     - The check is made at the register clock pins, so a slow input edge
+       counts. Leaves still over the limit after three rounds are listed.
+       The input nets' length and fanout were not reported.
+     - Sign-off clock-pin slew at TT on run14. Not done: a report of
+       buffers for each original leaf.
+   * - E4
+     - A compact leaf of 56 registers may take a split where a larger
+       buffer would do.
+     - minor
+     - Sizing up was tried in run13b and made the edge slower (116 to
+       129 ps), since the edge is set by the wire and the input edge.
+     - run13b (``runs/run13.rst``).
+   * - E5
+     - A split leaf is lighter, so its registers and its siblings move by
+       10 to 20 ps, and the register files' write and address hold paths
+       lose margin at FF.
+     - major
+     - Setup and hold are repaired after the split, and again at global
+       route and in the ECO. The chains stage matches its chains to the
+       tree as it stands after the split.
+     - Sign-off setup and hold at every corner on run14, which time the
+       register-file pins.
+   * - E6
+     - A split leaf of port registers can move them outside the port-skew
+       window.
+     - major
+     - The port-skew stage after the ECO moves port registers towards the
+       mean on the extracted wires, as before.
+     - Sign-off port skew at SS, TT and FF on run14.
+   * - E7
+     - A scan hop inside one leaf becomes a hop between two buffers, and
+       shift hold at FF takes their skew.
+     - major
+     - Hold repair sees the shift paths (``scan_en`` free). In split-38
+       the worst hold path before repair was such a hop (−107.8 ps), as it
+       was without the split. Repair in the tree builder's session left it
+       at −34.5 ps and a fresh session mended it, so repair now runs in a
+       second session (+0.45 ps in split-38). In split-38h the second
+       session also stopped at −34.5 ps on the same hop, so the session is
+       not the whole cause. Global-route repair mended it in split-38
+       (+9.89 ps).
+     - Sign-off hold in the shift mode at FF on run14 and
+       ``make scan-shift``.
+   * - E8
+     - The 38 ps limit at SS on the estimate rests on one tree of unsplit
+       leaves.
+     - minor
+     - The sign-off limits judge clock-pin slew at TT only. run14 gives a
+       second tree, with split leaves, to compare against.
+     - The estimate of split-38 against run14's extraction at TT
+       (``runs/run14.rst``).
+   * - E9
+     - The plan gives no buffer count or power for the split.
+     - minor
+     - split-38 adds 138 buffers, most of them on gated branches.
+     - Estimates of split-38: 13.444 mW, 8.7% idle and 46.2% partial at the
+       tree stage (13.20 mW, 8.5% and 46.0% without the split), 13.038 mW,
+       6.6% and 44.7% after the chains stage (run13 12.816 mW, 6.4% and
+       44.6%). ``make power`` on run14.
+   * - E10
+     - The plan leaves open a net still over the limit after three rounds,
+       a net of one load and how the halves are cut.
+     - minor
+     - A net with fewer than two loads is not split. Halves are cut by count
+       along the longer side of the loads' box. A net still over the limit
+       after three rounds is listed in the log and the stage goes on, since
+       sign-off judges the routed edge. In split-38, six nets were left at
+       38.3 to 54.0 ps at SS.
+     - The stage's log. Not done: a planted single-load leaf.
