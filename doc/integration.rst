@@ -88,24 +88,25 @@ tree should deliver ``clk`` to the pin so that the block's registers see
 the latency that the Liberty view states, since the port budgets count
 from there.
 
-Clock arrival at the block's clock pins, from run12, the release run
-(``make metrics`` on the final layout and its extraction):
+Clock arrival at the block's clock pins, from run14, the release run of
+1.1 (``make metrics`` on the final layout and its extraction):
 
 ================  ==================  ========  ====================
 Corner            Flops               Skew      Register files
 ================  ==================  ========  ====================
-SS                373.9 to 511.6 ps   137.7 ps  360.0 to 404.9 ps
-FF                205.1 to 273.8 ps   68.7 ps   194.5 to 219.0 ps
+SS                385.1 to 540.5 ps   155.4 ps  373.9 to 429.0 ps
+FF                209.3 to 286.9 ps   77.7 ps   201.9 to 239.3 ps
 ================  ==================  ========  ====================
 
 The mean arrival over the registers, which the port budgets count from, is
-392.5 ps at SS, 278.2 ps at TT and 214.6 ps at FF, and every register on a
-port path lies within 35.5 ps of it (the limit is 47.15 ps). The Liberty
+412.2 ps at SS, 292.2 ps at TT and 224.3 ps at FF, and every register on a
+port path lies within 31.6 ps of it (the limit is 47.15 ps). The Liberty
 views carry the clock's insertion inside their port arcs, timed from the
 ``clk`` pin with an ideal edge, so the chip's tree sees the block as a set
-of arcs from its own clock pin. run12 leaves +4.3 ps of hold at FF inside
-the block (setup +12.3 ps at SS), which is the margin the chip's flat
-timing has to keep. No run of this project has timed the block flat
+of arcs from its own clock pin. run14 leaves +1.1 ps of hold at FF inside
+the block (setup +18.1 ps at SS), which is the margin the chip's flat
+timing has to keep. The thinnest hold paths run from the ``scan_in`` ports
+to the first register of their chains. Release 1.0 left +4.3 ps. No run of this project has timed the block flat
 inside a chip, so how much of that margin flat timing leaves is not
 known here; the chip team should time the block flat with its own tree.
 
@@ -140,7 +141,7 @@ nets alternating at a pitch of 6.48 µm across the whole block. The top must
 connect its grid to every strap it crosses, with enough bumps or straps
 that its own drop leaves room for the block's.
 
-The block's static drop in run12 is 1.49% of the supply on VSS and 1.35%
+The block's static drop in run14 is 1.41% of the supply on VSS and 1.04%
 on VDD, at TT with the register-file estimates and with ideal supplies on
 every M9 pin shape, so the top has about 1.5% of the 3% limit for its own
 grid and bumps.
@@ -148,15 +149,15 @@ grid and bumps.
 Power
 -----
 
-Standard-cell power at TT from the testbench's own activity on run12's
+Standard-cell power at TT from the testbench's own activity on run14's
 final netlist and extraction:
 
 ============  ===========  =====================================
 Load          Cells only   With register files (estimate)
 ============  ===========  =====================================
-full          14.71 mW     22.81 mW
-idle          0.86 mW      8.96 mW
-partial       6.43 mW      14.53 mW
+full          12.94 mW     21.04 mW
+idle          0.84 mW      8.94 mW
+partial       5.79 mW      13.89 mW
 ============  ===========  =====================================
 
 The register files are added at their estimated 1.2, 0.9 and 0.6 mW each

@@ -219,8 +219,8 @@ made through the database, and the timer in that session kept stale slews and
 left hold 35 ps short, so setup and hold are repaired in a second session that
 reads the saved tree. The tree builder balances the branches
 behind two levels of gates with chains of its branch buffer near the root,
-so the insertion delay at the registers is about 390 to 515 ps at SS
-(run13). Setup and hold are then
+so the insertion delay at the registers is about 385 to 541 ps at SS
+(run14). Setup and hold are then
 repaired at the slow and fast corners together, hold with a 10 ps margin
 and the HB delay cells. The flow's constraints leave ``scan_en`` free, so
 every hold repair sees the shift paths too, and the ECO judges hold with

@@ -188,9 +188,10 @@ The leaves are sized by the tree builder on estimated wires, and run13's
 extraction put 14 of them over the 60 ps clock-pin slew at TT, up to
 116 ps on a BUFx8 with 56 registers (``run13.rst``). Sizing them up in
 the ECO made it worse (run13b), so the leaves need less wire or a better
-input edge, which only the tree stage can give (a load or wire limit on
-the cluster, or a smaller region where sinks are spread). That was not
-tried. Merging the two gate levels and placing gates among their
+input edge, which only the tree stage can give. The tree stage now splits
+every leaf that is slow on the placement estimate, which put 138 buffers
+into the tree and took the slowest clock pin to 43.7 ps at TT in run14, for
+about 0.19 mW (12.938 mW against run13's 12.753, ``run14.rst``). Merging the two gate levels and placing gates among their
 loads were not tried either: the table shows the fine gates and their
 trees at 1.52 mW, and most of that is the leaves' load, which merging
 would not remove.

@@ -40,6 +40,7 @@ run13        489bd5d  GDS, sign-off       +20.3   0       -1.8     0         0  
 run13b       a7a8f82  GDS, sign-off       +20.3   0       -7.1     0         0    9,984
 split-38     3a6b689  global route        -1.26   -2.31   +9.89    0         -    10,001
 split-38h    3a6b689  clock tree          +1.67   0       -34.5    -         -    9,988
+run14        3a6b689  GDS, sign-off       +18.1   0       +1.1     0         0    9,920
 ===========  =======  ==================  ======  ======  =======  ========  ===  ========
 
 run2, run5, run6 and run7 figures are the sign-off command's (extracted,
@@ -77,6 +78,9 @@ hold at SS, and run13b, its ECO again with the leaves sized up, on slew and
 hold at FF (``run13.rst``). split-38 is the leaf split of commit 3a6b689
 on run13's placement, through global route, and split-38h a variant of it
 whose halves took the next smaller buffer, at its tree stage; it was not
-kept (``run14.rst``). Records: ``synthesis.rst`` (synth-n4 and the
+kept. run14 is the release run of 1.1 from an empty build folder; its
+command failed only on the pending rows that nothing failed under, and
+the release run of commit 4569aa6 on its build folder passed
+(``run14.rst``). Records: ``synthesis.rst`` (synth-n4 and the
 candidate count), ``early_constraints.rst`` (early-1),
 ``placement.rst`` (run1), ``mutants.rst``, ``gatesim.rst`` and ``clock_tree.rst`` (run2, run3).

@@ -68,3 +68,98 @@ estimate at TT gave 43.4 ps at the slowest register clock pin.
 split-38h saved buffers' power in principle, but its halves came back over
 the limit, the rounds ran out with 13 nets over (up to 107.7 ps) and hold
 repair stopped at −34.5 ps again, so it was dropped.
+
+run14 to sign-off
+-----------------
+
+run14 is a fresh clone of commit 3a6b689 with ``build/`` linked to an
+empty folder, run as one ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release``. Its tree stage repeated split-38 exactly.
+
+==================  ==========  =============================================
+Stage               Wall time   Result
+==================  ==========  =============================================
+synthesis           186 s
+floorplan, grid     43 s
+global placement    428 s
+scan stitch         9 s
+place               139 s
+clock tree          103 s       122, 11 and 5 leaves split, 138 buffers
+tree repair         98 s        setup +1.37 ps, hold +0.45 ps
+chains              646 s
+global route        364 s       WNS −1.26 ps, hold +9.89 ps, no overflow,
+                                area 10,001 µm²
+detailed route      5,078 s     15,718 markers after the first pass, then
+                                1,903, 1,308, 49, 8, 8, 2 and 0; 20.0 GB
+ECO                 301 s       53 setup and 25 hold swaps, no new cells,
+                                no DRT-1231; setup +18.13 ps, hold +1.36 ps
+port-skew stage     112 s       no swap, farthest port register +31.6 ps
+==================  ==========  =============================================
+
+The command ended ``SIGNOFF FAIL sao (not signed off): 27 passed; failed:
+slack, clocks``, on the six rows of ``signoff/pending`` alone::
+
+  fail pending/slew/func/TT: nothing fails under the pending row sao:clocks:slew/func/TT: remove the row
+  fail pending/hold/func/FF: nothing fails under the pending row sao:slack:hold/func/FF: remove the row
+
+and the same for the shift mode and for hold at SS. Every other item
+passed, and so did every own script and self-test. Commit 36038ba empties
+the pending list. ``signoff run --record`` on run14's build folder at that
+commit ended ``SIGNOFF PASS sao: 28 passed`` and wrote its figures to
+``runs/signoff.csv`` (commit 4569aa6). ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release`` of a fresh clone of 4569aa6, with ``build/``
+linked to run14's folder, found every stage's inputs unchanged by content,
+so it ran the command and the own scripts again on the same database. It
+ended ``SIGNOFF PASS sao: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`` under the release bars, and every own script and
+self-test passed.
+
+Against run12
+-------------
+
+=============================  ==============  ==============  =================
+Figure                         run12 (1.0)     run13           run14 (1.1)
+=============================  ==============  ==============  =================
+Full-load power, TT            14.707 mW       12.753 mW       12.938 mW
+Idle, partial share            5.9%, 43.7%     6.4%, 44.7%     6.5%, 44.7%
+Setup at SS                    +12.3 ps        +20.3 ps        +18.1 ps
+Hold, worst corner             +4.3 ps (FF)    −1.8 ps (SS)    +1.1 ps (FF)
+Clock-pin slew at TT           45.1 ps         116.4 ps        43.7 ps
+Port skew at SS                35.5 ps         38.2 ps         31.6 ps
+Insertion at the flops, SS     374 to 512 ps   389 to 514 ps   385 to 541 ps
+SLVT share                     13.4%           13.5%           13.4%
+Static IR drop, worst rail     1.49%           1.41%           1.41%
+Cell area                      8,323 µm²       8,053 µm²       8,077 µm²
+Wire length                    254,863 µm      248,010 µm      249,469 µm
+=============================  ==============  ==============  =================
+
+split-38's chains-stage estimate (13.038 mW) came within 0.8% of the routed
+figure. The split cost about 0.19 mW against run13, and the full load is
+12.0% below release 1.0's, under the 13.2 mW goal.
+
+The slowest register clock pin at TT is 43.7 ps
+(``u_ingest.edge_chroma_component``), against 43.4 ps in split-38's
+placement estimate of its global-route database, so on this tree the
+estimate and the extraction agree.
+
+Hold is the thin figure. The worst path runs from ``scan_in[3]`` to
+``u_edge_stats.luma_count[26][4]`` SI at FF (+1.1 ps, in both modes), the
+same path that missed by 1.8 ps at SS in run13, and hold at SS is +3.1 ps
+on ``scan_in[7]``. The ECO judged hold on the port budgets read again after
+its swaps, found +1.36 ps and, since nothing missed, added no cells. The
+excerpts are in ``run14_setup_path.txt`` and ``run14_hold_path.txt``.
+
+What was not done
+-----------------
+
+- Hold at FF is +1.1 ps, thinner than release 1.0's +4.3 ps and short of
+  the +5 ps aim. An ECO that adds hold cells up to a margin, not only on a
+  miss, was not tried: each added cell costs an incremental route and a
+  new extraction, and no second run fitted in this session.
+- The partial-load share (44.7%) is above the 43% aim, as in run13.
+- Why the tree stage's hold repair stopped at −34.5 ps in split-38h, in a
+  session of its own, is not known.
+- The estimate-to-extraction ratio behind the 38 ps limit rests on run13
+  and run14 only.
+- The reviewer's tests E3 (buffers for each original leaf and the input
+  nets' slew) and E10 (a planted single-load leaf) were not made.
