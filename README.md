@@ -144,7 +144,7 @@ KLayout, Python 3 with pytest, and the ASAP7 platform under `$FLOW_HOME`.
 `signoff` is the project's sign-off; only SIGNOFF PASS is signed off.
 `make ci` runs its function checks (ten cores) and the flow through
 global placement (four) side by side. A run of `.ci/run` from a fresh clone
-of 3a6b689 with an empty HOME passed in 872 s, beside a flow run.
+of 3528b9f with an empty HOME passed in 551 s.
 
 | Command | Does |
 |---|---|
