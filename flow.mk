@@ -158,6 +158,19 @@ clock-report: $(SAO_FINAL)/$(RTL_TOP).odb
 	  head -n 2 $(SAO_BUILD_DIR)/reports/clock_$$corner.rpt; grep "farthest" $(SAO_BUILD_DIR)/reports/clock_$$corner.rpt; \
 	done
 
+# Clock arrival by branch and hold cells by branch pair of one database; TABLES_SPEF empty
+# estimates the wires from placement
+TABLES_ODB    ?= $(SAO_FINAL)/$(RTL_TOP).odb
+TABLES_SPEF   ?= $(SAO_FINAL)/$(RTL_TOP).spef
+TABLES_REPORT ?= $(SAO_BUILD_DIR)/reports/clock_tables.rst
+.PHONY: clock-tables
+clock-tables:
+	@mkdir -p $(dir $(TABLES_REPORT)) $(SAO_LOG_DIR)
+	env $(SAO_ENV) TABLES_ODB=$(TABLES_ODB) TABLES_SPEF=$(TABLES_SPEF) TABLES_REPORT=$(TABLES_REPORT) \
+	  $(OPENROAD) -no_init -exit scripts/clock_tables.tcl > $(SAO_LOG_DIR)/clock_tables.log 2>&1 || \
+	  { tail -n 20 $(SAO_LOG_DIR)/clock_tables.log; exit 1; }
+	@grep -q "^TABLES DONE" $(SAO_LOG_DIR)/clock_tables.log || { echo "[sao] clock_tables.tcl did not finish"; exit 1; }
+
 # CI: constraints in every mode, the power grid and the floorplan, through global placement
 ci-flow: $(SAO_BUILD_DIR)/scan.odb
 	$(call sao_run,check_func,SDC_MODE=func $(OPENROAD) -no_init -exit flow/check_flow.tcl)
