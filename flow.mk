@@ -24,7 +24,7 @@ define sao_run
 	@cat $(SAO_LOG_DIR)/$(1).time
 endef
 
-.PHONY: synth floorplan pdn place cts chains grt route skew eco finish gds views flow clock-report layout-image FORCE
+.PHONY: synth floorplan pdn place cts grt route skew eco finish gds views flow clock-report layout-image FORCE
 .DELETE_ON_ERROR:
 
 SAO_STAMP_DIR := $(SAO_BUILD_DIR)/stamps
@@ -41,7 +41,6 @@ floorplan: $(SAO_BUILD_DIR)/floorplan.odb
 pdn: $(SAO_BUILD_DIR)/pdn.odb
 place: $(SAO_BUILD_DIR)/placed.odb
 cts: $(SAO_BUILD_DIR)/cts.odb
-chains: $(SAO_BUILD_DIR)/chains.odb
 grt: $(SAO_BUILD_DIR)/grt.odb
 route: $(SAO_BUILD_DIR)/route.odb
 skew: $(SAO_BUILD_DIR)/skew.odb
@@ -68,9 +67,9 @@ $(eval $(call sao_stamp,pdn,flow/pdn.tcl $(SAO_SETTINGS),floorplan))
 $(eval $(call sao_stamp,place_global,flow/place_global.tcl flow/rc.tcl $(SAO_SDC) $(SAO_SETTINGS),pdn))
 $(eval $(call sao_stamp,scan_stitch,flow/scan_stitch.tcl $(SAO_SETTINGS),place_global))
 $(eval $(call sao_stamp,place,flow/place.tcl flow/rc.tcl flow/layout_image.py $(SAO_SDC) $(SAO_SETTINGS),scan_stitch))
-$(eval $(call sao_stamp,cts,flow/cts.py flow/cts.tcl flow/cts_repair.tcl flow/clock_route_settings.tcl $(SAO_CORNERS) $(SAO_SDC),place))
-$(eval $(call sao_stamp,chains,flow/clock_chains.tcl flow/delay_chains.tcl flow/clock_route_settings.tcl $(SAO_CORNERS) $(SAO_SDC),cts))
-$(eval $(call sao_stamp,grt,flow/global_route.tcl flow/clock_route_settings.tcl $(SAO_CORNERS) $(SAO_SDC),chains))
+$(eval $(call sao_stamp,cts,flow/cts.py flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/cts_repair.tcl \
+  flow/clock_route_settings.tcl $(SAO_CORNERS) $(SAO_SDC),place))
+$(eval $(call sao_stamp,grt,flow/global_route.tcl flow/clock_route_settings.tcl $(SAO_CORNERS) $(SAO_SDC),cts))
 $(eval $(call sao_stamp,route,flow/detail_route.tcl $(SAO_CORNERS) $(SAO_SDC),grt))
 $(eval $(call sao_stamp,eco,flow/route_rc.tcl flow/eco.sh flow/eco.tcl flow/port_registers.tcl $(SAO_CORNERS) $(SAO_SDC),route))
 $(eval $(call sao_stamp,skew,flow/port_skew.tcl flow/port_registers.tcl $(SAO_CORNERS) $(SAO_SDC),eco))
@@ -102,10 +101,7 @@ $(SAO_BUILD_DIR)/cts.odb: $(SAO_STAMP_DIR)/cts.sha | $(SAO_BUILD_DIR)/placed.odb
 	$(call sao_run,cts,$(OPENROAD) -python -exit flow/cts.py)
 	$(call sao_run,cts_repair,$(OPENROAD) -no_init -exit flow/cts_repair.tcl)
 
-$(SAO_BUILD_DIR)/chains.odb: $(SAO_STAMP_DIR)/chains.sha | $(SAO_BUILD_DIR)/cts.odb
-	$(call sao_run,chains,$(OPENROAD) -no_init -exit flow/clock_chains.tcl)
-
-$(SAO_BUILD_DIR)/grt.odb: $(SAO_STAMP_DIR)/grt.sha | $(SAO_BUILD_DIR)/chains.odb
+$(SAO_BUILD_DIR)/grt.odb: $(SAO_STAMP_DIR)/grt.sha | $(SAO_BUILD_DIR)/cts.odb
 	$(call sao_run,grt,$(OPENROAD) -no_init -exit flow/global_route.tcl)
 
 $(SAO_BUILD_DIR)/route.odb: $(SAO_STAMP_DIR)/route.sha | $(SAO_BUILD_DIR)/grt.odb

@@ -187,66 +187,86 @@ macro skips that gate and its subtree, so its clock comes before theirs and
 the write and address paths lose setup rather than gain hold. Where they
 hang on a leaf of the macro's own net, one or two BUFx16f (about 43 to 76 ps
 at SS) stand in for a leaf buffer of about 45 ps, so the clock comes a
-little later. Neither path has a window of its own, and both are timed by
+little later. The latency balance below then sets the macro's clock against
+the flops'. Neither path has a window of its own, and both are timed by
 the sign-off at each corner. The channels beside the line buffers keep 2 µm over the minimum
 row width, so that they keep their rows and the buffer can stand next to
 the pins.
 
-The tree is one tree from the ``clk`` pin, built on estimated M5 wires.
-Each clock net, the root and every gate's output, is split as an H-tree
-until a region holds at most 40 sinks, and each region gets one leaf
-buffer. The tree builder always makes at least one split. BUFx8 is the root
-and branch buffer, and the leaves are BUFx8 or BUFx12f, sized by the tree
-builder from their load. A fine gate with its 40 or so registers therefore
-drives one BUFx8 and two leaves, where the tree builder's default of 15 sinks a
-region gave it about seven BUFx12f, most of them driving eight registers or
-fewer. That default tree drew 7.2 of the block's 15.8 mW, half of it in
-buffers whose loads were a few fF. The tree builder sizes a leaf from its load
-alone, and with regions of 40 some leaves of 17 to 56 registers spread over up
-to 74 µm: run13 routed 362 register clock pins over the 60 ps limit at TT,
-116 ps at worst, behind 14 leaves whose own outputs were 35 to 59 ps. So
-after the tree, every clock net whose slowest register clock pin is over
-38 ps at SS on the placement estimate is split in two along the longer side of
-its loads, the far half on a new buffer of the leaf's size, each buffer at the
-middle of its half, for up to three rounds. Only a net driven by a buffer is
-split, since the new buffer joins the buffer's input net, and a net driven by a
-clock gate or left over the limit after three rounds is listed in the stage's
-log. On run13's tree no leaf at or below
-39 ps in that estimate routed above 37.2 ps at TT. The new buffers join the
-leaf's own input net, so a split leaf comes a few ps early against its
-neighbours, which the repair below sees. The tree's buffers and nets are
-made through the database, and the timer in that session kept stale slews and
-left hold 35 ps short, so setup and hold are repaired in a second session that
-reads the saved tree. The tree builder balances the branches
-behind two levels of gates with chains of its branch buffer near the root,
-so the insertion delay at the registers is about 385 to 541 ps at SS
-(run14). Setup and hold are then
-repaired at the slow and fast corners together, hold with a 10 ps margin
-and the HB delay cells. The flow's constraints leave ``scan_en`` free, so
-every hold repair sees the shift paths too, and the ECO judges hold with
-``scan_en`` held at 0 and at 1, as the two sign-off modes do.
+The clock tree follows the gating. Each fine gate whose registers number
+at most 120 and lie within 50 µm stands at the middle of its registers and
+drives them itself, or through one level of BUFx8 leaves where they are
+more than 16 or spread over more than 20 µm. Each leaf stands at the middle
+of its group, and the gate at the middle of its leaves. A gate takes the
+next size up, to ICGx5 at most, until its registers' clock pins are within
+the leaf limit below (38 ps at SS on the placement estimate) or its leaves'
+inputs within 50 ps. A gate that is still too slow for its registers drives
+them through one leaf buffer. In run14 the tree builder had grown an H-tree
+of at least three buffers under every gate's net, for six registers as for
+forty, and a fine branch passed two buffer levels below its gate. The tree
+builder now builds only the trunk from ``clk``, the eight coarse gates' nets
+and the fine gates' nets that are larger than the above (35 nets in all). It
+splits each as an H-tree until a region holds at most 40 sinks, with BUFx12f
+and BUFx16f, on estimated M5 wires. The estimate takes the M5 values for
+the trunk nets only. A net that drives register clock pins is estimated with
+the signal wire values (32 against 19 Ω/µm), which errs on the slow side
+for the leaves. The coarse gates are ICGx5 at the middle of their loads,
+because an ICGx1 took 68 to 81 ps to reach the root of its tree 35 to 42 µm
+away.
 
-Most of those chains lie on the ungated root and switch in every cycle. In
-run7 they drew 0.86 of the 1.62 mW at idle, which alone put the partial load
-about three points of full load higher. So after the tree stage the block is
-routed globally and each chain is rebuilt from HB delay cells, with BUFx2 as
-the shortest step. The chain's last buffer stays to drive its loads, sized
-down to BUFx2 or BUFx4f where it drives two or four pins. Each new chain is
-matched to the old one's delay from the clock port, as the mean of its errors
-at SS and FF, because an HB cell is slower against a buffer at SS than at FF.
-Chains nearer the port are matched first, since an error carries on to the
-chains below. An HB cell's delay follows its load, so the old and new chains
-are both timed on global-route wires, and the changed nets are routed again
-after every step. On the placement estimate alone such chains came out about
-100 ps fast at SS once routed (run8), and on global-route wires 4 to 56 ps
-fast (g1), so the skew between branches moves by up to about 50 ps from
-global route to extraction. The global-route stage routes the whole block
-afresh and repairs setup and hold as before, and the ECO repairs what is
-left on the extracted wires.
+The tree builder sizes a leaf from its load alone, and in run13 some of its
+leaves of 17 to 56 registers spread over up to 74 µm and routed 362 register
+clock pins over the 60 ps limit at TT, 116 ps at worst. So after the tree,
+every clock net whose slowest register clock pin is over 38 ps at SS on the
+placement estimate is split in two along the longer side of its loads, the
+far half on a new buffer of the leaf's size, each buffer at the middle of
+its half, for up to three rounds. Only a net driven by a buffer is split,
+since the new buffer joins the buffer's input net, and a net driven by a
+clock gate or left over the limit after three rounds is listed in the
+stage's log. On run13's tree no leaf at or below 39 ps in that estimate
+routed above 37.2 ps at TT. The tree's buffers and nets are made through the
+database, and the timer in that session kept stale slews and left hold
+35 ps short, so setup and hold are repaired in a second session that reads
+the saved tree.
 
-That movement can leave registers on port paths outside the port skew
-limit of 5% of the period around the mean arrival (47.15 ps), as in run9
-and run11, where two of them sat 49 to 50 ps late at SS. So after detailed
+The tree builder balances its branches with chains of delay buffers near the
+root, matched to the mean arrival of its deepest net. In run14 that left
+the ungated and root-gated registers up to 140 ps later than the deepest
+gated ones, and the registers were clocked 385 to 541 ps after the ``clk``
+pin at SS. So its delay buffers are taken out, and the branches are
+balanced at the gates instead. Every register's clock arrival is read at SS
+and at FF on the placement estimate, and from the root down each cell of
+the tree, buffer or gate, gets a pad at its input for what its latest
+register lacks against the latest register of the whole tree. A pad is a
+run of HB delay cells, longest first, ending in a BUFx2 that drives the
+tree cell. It fits what the branch lacks at both corners (an HB4 counts
+75 ps at SS and 37.5 ps at FF), so that no branch is pushed past the latest
+register at either corner, and a pad placed high serves every register
+below it. The delay cells keep the pads' power low, which counts on the
+ungated root, where BUFx2 pads alone drew about 0.4 mW (trial gt5). The
+BUFx2 hands on a clean edge, since a pad of delay cells alone slowed the
+cell after it. The first cell of a pad is slower than the rest, so up to
+four rounds are made. The register files count 5 ps late at FF, which puts them
+at the early side of the flops' window. A larger lead saves hold cells on
+their write and address inputs (37 at a 25 ps lead against 390 at 5 ps,
+trials gt2c and gt5), but put them outside the flops' window. On run14's placement the tree stage then read 412 to 449 ps at SS
+and 225 to 248 ps at FF on the placement estimate (trial gt5).
+
+Setup and hold are then repaired at the slow and fast corners together,
+hold with a 10 ps margin and the HB delay cells. The flow's constraints
+leave ``scan_en`` free, so every hold repair sees the shift paths too. The
+global-route stage routes the whole block and repairs setup and hold as
+before. The ECO repairs what is left on the extracted wires and judges hold
+with ``scan_en`` held at 0 and at 1, as the two sign-off modes do. It keeps
+hold 8 ps above zero, first by swapping cells to a slower threshold flavour
+and then with new cells, because hold inside a larger block read 4 to 6 ps
+worse in flat timing than in the block alone, and hand-off wants 5 ps on
+the sign-off figures.
+
+The extracted wires move the branches against each other, which can leave
+registers on port paths outside the port skew limit of 5% of the period
+around the mean arrival (47.15 ps), as in run9 and run11, where two of them
+sat 49 to 50 ps late at SS. So after detailed
 routing, on the extracted wires, the port-skew stage walks the clock branch
 of the farthest port register from its leaf towards the root and swaps one
 cell at a time to the next faster (or slower) threshold flavour, until

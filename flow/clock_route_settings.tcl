@@ -1,16 +1,45 @@
-# Clock tree and global-route settings of sao_top, read by the tree, chains, global-route and
-# estimate stages (kept apart from settings.tcl, which every stage from synthesis reads)
+# Clock tree and global-route settings of sao_top, read by the tree, global-route and estimate
+# stages (kept apart from settings.tcl, which every stage from synthesis reads)
 
-# Clock tree
-# The tree builder splits each clock net as an H-tree until a region holds at most this many
-# sinks (its default is 15). At 15, a fine gate's 40 registers got a tree of about seven
-# buffers, most of them driving eight registers or fewer; at 40 a region is one leaf buffer's
-# load. Its root buffer is also the buffer of every H-tree branch and balancing chain, and a
-# BUFx8 there, against the BUFx12f of release 1.0, took the estimated full load from 14.62 to
-# 13.20 mW on the same placement (runs/clock_power.rst).
+# Tree builder
+# It builds the trunk from clk, the shallow branch, the coarse gates' nets and the few fine gates'
+# nets that are too large for one leaf level, and splits each as an H-tree until a region holds
+# at most this many sinks (its default is 15). It uses its root buffer for every branch. When it
+# still built every gate's net, BUFx8 there took the estimated full load from 14.62 to 13.20 mW
+# against BUFx12f (runs/clock_power.rst). On the few nets that it builds now, a BUFx12f root took
+# 52 ps off the latest register against BUFx8 (trials gt8a and gt8b). BUFx16f is left out: with
+# it, the coarse gates' trees and their leaves drew 0.46 mW more, pads included (gt5 against gt6,
+# runs/run15.rst).
 set cts_leaf_sinks   40
-set cts_root_buffer  BUFx8_ASAP7_75t_$primary_tag
-set cts_buffers      [list BUFx4f_ASAP7_75t_$primary_tag BUFx8_ASAP7_75t_$primary_tag BUFx12f_ASAP7_75t_$primary_tag]
+set cts_root_buffer  BUFx12f_ASAP7_75t_$primary_tag
+set cts_buffers      [list BUFx8_ASAP7_75t_$primary_tag BUFx12f_ASAP7_75t_$primary_tag]
+
+# Gates
+# A fine gate with registers within these loads and span drives them through at most one leaf
+# level, a leaf for each group within the next two limits. It takes the next size up until its
+# registers' clock pins meet the leaf limit below, or its leaves' inputs the buffer limit, and one
+# still over drives its registers through a leaf buffer. Coarse gates stand at the middle of their
+# loads and take ICGx5, since an ICGx1 took 68 to 81 ps to reach its tree's root 35 to 42 um away.
+set cts_gate_max_loads 120
+set cts_gate_max_span 50
+set cts_gate_leaf_loads 16
+set cts_gate_leaf_span 20
+set cts_gate_buffer_slew_limit 50
+set cts_coarse_gate ICGx5_ASAP7_75t_R
+set cts_gate_leaf_buffer BUFx8_ASAP7_75t_$primary_tag
+set cts_gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set cts_shallow_buffer BUFx12f_ASAP7_75t_$primary_tag
+
+# Latency balance
+# Pad cells with their delay at SS and FF in ps, each driving its like, and the BUFx2 that ends
+# every pad, with its delay after a delay cell. The delay cells draw a small part of a buffer's
+# power for their delay, which counts on the ungated root, and a BUFx2 after them hands on a clean
+# edge, where an HB1 pad alone slowed the cell after it and overshot the target by 40 ps at SS
+# (runs/run15.rst). The register files' lead is at FF.
+set cts_pad_cells {HB4xp67 {75.0 37.5} HB3xp67 {57.0 29.0} HB2xp67 {37.0 18.5} HB1xp67 {20.5 10.5}}
+set cts_pad_tail {BUFx2 {25.0 13.0}}
+set cts_macro_lead_ps 5.0
+set cts_pad_rounds 4
 
 # Leaf split
 # The tree builder sizes a leaf by its load alone. With regions of 40, leaves of 17 to 56

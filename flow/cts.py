@@ -16,4 +16,10 @@ parms.setNumMaxLeafSinks(leaf_sinks)
 if parms.getNumMaxLeafSinks() != leaf_sinks:
     sys.exit(f"tree builder leaf size is {parms.getNumMaxLeafSinks()}, not {leaf_sinks}")
 print(f"H-tree regions of at most {leaf_sinks} sinks", flush=True)
+# An error inside the sourced script does not reach the exit status, so the saved tree tells.
+tree_db = os.path.join(design.evalTclString("set build_dir"), "cts_tree.odb")
+if os.path.exists(tree_db):
+    os.remove(tree_db)
 design.evalTclString(f"source {flow_dir}/cts.tcl")
+if not os.path.exists(tree_db):
+    sys.exit(f"the tree stage wrote no {tree_db}")

@@ -1,4 +1,5 @@
-# Clock tree of sao_top, with its leaf split and register-file clock buffers
+# Clock tree of sao_top: gates at their registers, the tree builder's trunk, leaf split,
+# register-file clock buffers and the latency balance at the gates
 # Timing repair on the tree follows in a session of its own (flow/cts_repair.tcl).
 # flow/cts.py has read the libraries and the database already, since the tree builder's leaf size
 # can only be set once a database is loaded.
@@ -44,9 +45,33 @@ foreach inst [$block getInsts] {
 }
 puts "register-file clock pins taken off the tree: [llength $macro_clock_pins]"
 
+# Gates at their registers
+source $flow_dir/clock_gates.tcl
+source $flow_dir/clock_balance.tcl
+set own_gates [own_gates $block $cts_gate_max_loads $cts_gate_max_span]
+set tree_nets [list [[$block findBTerm clk] getNet]]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $own_gates $inst] >= 0} continue
+  set net [[$inst findITerm GCLK] getNet]
+  lappend tree_nets $net
+  if {![fine_gate $inst]} {
+    $inst swapMaster [[ord::get_db] findMaster $cts_coarse_gate]
+    place_at_centre $inst [lmap term [$net getITerms] {expr {[$term isInputSignal] ? [term_centre $term] : [continue]}}]
+  }
+}
+lassign [shallow_root_branch $block $cts_shallow_buffer] shallow_net moved
+lappend tree_nets $shallow_net
+puts "shallow branch of clk: $moved sinks"
+puts "fine gates driving their registers: [llength $own_gates], clock nets left to the tree builder: [llength $tree_nets]"
+
 # Tree
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -clk_nets [join [lmap net $tree_nets {$net getName}] " "]
+puts "tree builder's latency buffers taken out: [remove_balance_buffers $block]"
+lassign [build_gate_leaves $block $own_gates $cts_gate_leaf_loads $cts_gate_leaf_span $cts_gate_leaf_buffer] direct leaves
+puts "fine gates: $direct drive their registers, the rest $leaves leaf buffers"
+lassign [size_gates $block $own_gates $cts_gate_sizes $cts_leaf_slew_limit $cts_gate_buffer_slew_limit] resized left
+puts "fine gates: $resized size steps, [llength $left] still over the limit, [buffer_slow_gates $block $left $cts_gate_leaf_buffer] of them given a leaf buffer"
 
 # Leaf split
 # A clock net whose worst register clock pin is slower than cts_leaf_slew_limit (ps, slow corner,
@@ -313,6 +338,18 @@ foreach entry $macro_clock_pins {
   $term connect $leaf
   puts [format "%s clock pins on %d buffers fed from %s, the feed of %d of %d read-data registers" \
     [plain_name $inst] [llength $stages] [plain_name $feed] $best_count [tcl::mathop::+ {*}[dict values $counts]]]
+}
+global_connect
+
+# Latency balance at the gates
+write_db $build_dir/cts_unbalanced.odb
+set latest [tree_latest $block]
+puts [format "balance: latest register %.1f ps at SS, %.1f ps at FF before" {*}$latest]
+for {set round 1} {$round <= $cts_pad_rounds} {incr round} {
+  lassign [balance_at_gates $block $latest] added padded
+  puts [format "balance round %d: %d pad cells at %d tree cells, latest register now %.1f ps at SS, %.1f ps at FF" \
+    $round $added $padded {*}[tree_latest $block]]
+  if {$added == 0} break
 }
 global_connect
 

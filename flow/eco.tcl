@@ -104,8 +104,10 @@ foreach line [split $slew_report "\n"] {
 read_routed_parasitics
 
 # Hold by threshold voltage, without new wires
-# A cell swapped for its slower flavour keeps its footprint and pins, so its wires stand. On the
-# worst path to each endpoint within 3 ps of a hold miss, the first cell along the path that has a
+# Inside a larger block, flat timing read hold 4 to 6 ps worse than the block alone, so hold is
+# kept eco_hold_margin above zero here, by swaps first and new cells where they fall short. A cell
+# swapped for its slower flavour keeps its footprint and pins, so its wires stand. On the worst
+# path to each endpoint within the margin of a hold miss, the first cell along the path that has a
 # slower flavour (SL to L to R) and 20 ps of setup slack is swapped, for up to five rounds. That
 # cell is often a buffer of the launching clock branch, which delays every path from that branch
 # alike, while paths inside the branch keep their common clock.
@@ -170,7 +172,8 @@ proc clocks_port_register {inst port_regs} {
 }
 
 set setup_reserve 20
-set hold_target 3
+set eco_hold_margin 8
+set hold_target $eco_hold_margin
 set setup_swapped $swapped
 set swapped {}
 set first_master {}
@@ -249,7 +252,7 @@ dict for {name master} $swapped {
 # +1.62 ps, where a fresh session on the same layout read -12.04 ps at SS on a scan input.
 read_sdc $constraint_dir/sao_flow.sdc
 
-# New cells only where the swaps fall short
+# New cells only where the swaps fall short of the margin
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set electrical_report [sta::redirect_string_end]
@@ -261,7 +264,7 @@ puts $electrical_report
 utl::teeFileEnd
 # Slew is judged by the sign-off command on its own extraction. On run9 the one pin over the limit
 # here (a scan input's long wire) passed there, and buffering it costs a detailed route.
-set needs_repair [expr {[sta::worst_slack -max] < 0 || $hold_slack < 0}]
+set needs_repair [expr {[sta::worst_slack -max] < 0 || $hold_slack < $eco_hold_margin}]
 puts "repair with new cells: [expr {$needs_repair ? "yes" : "no"}]"
 
 # Cells as they stand, to find the nets that the repair touches
@@ -276,7 +279,7 @@ if {$needs_repair} {
   repair_design
   repair_timing -setup -repair_tns 100 -skip_last_gasp
   unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
   set_dont_use [get_lib_cells $hold_cells]
 }
 

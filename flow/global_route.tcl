@@ -1,6 +1,6 @@
 # Global route of sao_top, repair on routed parasitics and antenna check
 source [file join [file dirname [info script]] load_corners.tcl]
-read_db $build_dir/chains.odb
+read_db $build_dir/cts.odb
 source $flow_dir/rc.tcl
 set ::clock_tree_built 1
 read_sdc $constraint_dir/sao_flow.sdc

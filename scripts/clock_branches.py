@@ -178,7 +178,7 @@ def classify(name, master, cell, loads, cells):
         return f"{where}: dummy loads"
     if master.endswith("_SL"):
         return f"{where}: SLVT clock buffers"
-    if master.startswith("HB") or name.startswith("delaybuf"):
+    if master.startswith("HB") or name.startswith(("clkpad", "delaybuf")):
         return f"{where}: delay chains"
     if name.startswith("clkbuf_macro"):
         return f"{where}: register-file buffers"

@@ -499,14 +499,14 @@ def analyze_load(args, load, vcd, wires, out):
 
 
 # Cell classes of the breakdown, by the names that the tools give and the masters
-# The tree builder names its buffers clkbuf_* and its dummy loads clkload*, its latency-balancing
-# buffers delaybuf_* (the flow's delay cells in their place take the names of the chains' last
-# buffers), and the resizer its hold buffers hold*.
+# The tree builder names its buffers clkbuf_* and its dummy loads clkload*, the tree stage its
+# latency-balancing pads clkpad_* (delaybuf_* in releases up to 1.1), and the resizer its hold
+# buffers hold*.
 CELL_CLASSES = [
     ("clock gates", lambda name, master: master.startswith("ICG")),
     ("flops", lambda name, master: master.startswith(("DFF", "SDF", "DHL", "DLL"))),
     ("clock tree buffers", lambda name, master: name.startswith(("clkbuf", "clkload"))),
-    ("latency balancing", lambda name, master: name.startswith("delaybuf")),
+    ("latency balancing", lambda name, master: name.startswith(("clkpad", "delaybuf"))),
     ("hold buffers", lambda name, master: name.startswith("hold")),
     ("logic and other buffers", lambda name, master: True),
 ]

@@ -58,7 +58,7 @@ clock-branches:
 # Power estimate of a tree-stage or global-route database before routing: its netlist and
 # estimated parasitics, the power loads on them and the branch table. The loads' shares are
 # judged as in `make power`, and the table is written whatever they give.
-ESTIMATE_DB    ?= $(SAO_BUILD_DIR)/chains.odb
+ESTIMATE_DB    ?= $(SAO_BUILD_DIR)/cts.odb
 ESTIMATE_DIR   ?= build/estimate
 ESTIMATE_WIRES ?= placement
 

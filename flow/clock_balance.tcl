@@ -1,0 +1,223 @@
+# Latency balance of the clock tree at the gates; sourced by cts.tcl
+#
+# The tree builder pads shallow branches near the root to the mean arrival of its deepest
+# builder, and on this block that left the ungated and root-gated registers up to 140 ps later
+# than the deepest gated ones (run14). Here its padding is taken out, every register's arrival is
+# read at the slow and the fast corner on the placement estimate, and each cell of the tree gets a
+# pad of delay cells at its input for what its latest sink lacks against the latest sink of the
+# whole tree, from the root down, so that a pad is shared by as many registers as it can be. A pad
+# fits what the branch lacks at both corners, so that it pushes no branch past the latest sink at
+# either. The register files count cts_macro_lead_ps late (at FF, twice that at SS), so that they
+# stay at the early side of the window, where their write and address inputs need fewer hold
+# cells.
+
+# Buffers that the tree builder added for latency, taken out with their nets
+proc remove_balance_buffers {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst getFirstOutput] getNet]
+    set loads {}
+    if {$output ne "NULL"} {
+      set loads [lmap term [$output getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    }
+    odb::dbInst_destroy $inst
+    foreach term $loads {
+      $term connect $input
+    }
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr count
+  }
+  return $count
+}
+
+# Clock network below the port: each tree cell's input term, and each net's tree cells and sinks
+proc clock_network {block} {
+  set cells {}
+  set children {}
+  set sinks {}
+  set pending [list [[$block findBTerm clk] getNet]]
+  set order {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      set name [$master getName]
+      if {[$master isBlock]} {
+        dict lappend sinks $net $term
+      } elseif {[string match ICG* $name] && [[$term getMTerm] getName] eq "CLK"} {
+        dict lappend children $net $inst
+        dict set cells $inst $term
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(BUF|HB)} $name] && [$inst getFirstOutput] ne "NULL" && [[$inst getFirstOutput] getNet] ne "NULL"} {
+        dict lappend children $net $inst
+        dict set cells $inst $term
+        lappend pending [[$inst getFirstOutput] getNet]
+      } elseif {[regexp {^(DFF|SDF)} $name] && [[$term getMTerm] getName] eq "CLK"} {
+        dict lappend sinks $net $term
+      }
+    }
+  }
+  return [list $cells $children $sinks]
+}
+
+proc output_net {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [[$inst findITerm GCLK] getNet]
+  }
+  return [[$inst getFirstOutput] getNet]
+}
+
+# Late rising arrival of clk at a pin, in ps
+proc clock_arrival {term corner} {
+  set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 2 $pin
+  set text [sta::redirect_string_end]
+  if {[regexp -line {^\(clk \^\) r (\S+) f (\S+)$} $text -> rise fall]} {
+    foreach value [list $rise $fall] {
+      if {[regexp {^[-0-9.e]+:([-0-9.e]+)$} $value -> late]} {
+        return $late
+      }
+    }
+  }
+  error "no arrival of clk at [$term getInst] [[$term getMTerm] getName]: [string trim $text]"
+}
+
+# Latest sink arrival below each net at the slow and the fast corner
+proc latest_arrivals {block} {
+  lassign [clock_network $block] cells children sinks
+  set latest {}
+  set nets {}
+  set pending [list [[$block findBTerm clk] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend nets $net
+    if {[dict exists $children $net]} {
+      foreach inst [dict get $children $net] {
+        lappend pending [output_net $inst]
+      }
+    }
+  }
+  foreach net [lreverse $nets] {
+    set worst {-1.0 -1.0}
+    if {[dict exists $sinks $net]} {
+      foreach term [dict get $sinks $net] {
+        set lead [expr {[[[$term getInst] getMaster] isBlock] ? $::cts_macro_lead_ps : 0.0}]
+        set worst [lmap corner {slow fast} time $worst {
+          expr {max($time, [clock_arrival $term $corner] + $lead * ($corner eq "slow" ? 2.0 : 1.0))}
+        }]
+      }
+    }
+    if {[dict exists $children $net]} {
+      foreach inst [dict get $children $net] {
+        set below [output_net $inst]
+        if {[dict exists $latest $below]} {
+          set worst [lmap time $worst other [dict get $latest $below] {expr {max($time, $other)}}]
+        }
+      }
+    }
+    if {[lindex $worst 0] >= 0} {
+      dict set latest $net $worst
+    }
+  }
+  return [list $cells $children $latest]
+}
+
+# Cells of a pad for what a branch lacks at the slow and the fast corner
+# A BUFx2 drives the tree cell, since a delay cell's slow edge slowed the cell after it. The delay
+# cells before it are taken longest first while they fit at both corners.
+proc pad_cells {lack} {
+  lassign $::cts_pad_tail tail tail_delays
+  if {[lindex $lack 0] < [lindex $tail_delays 0] || [lindex $lack 1] < [lindex $tail_delays 1]} {
+    return {}
+  }
+  set left [lmap time $lack step $tail_delays {expr {$time - $step}}]
+  set cells {}
+  foreach {master delays} $::cts_pad_cells {
+    while {[lindex $left 0] >= [lindex $delays 0] && [lindex $left 1] >= [lindex $delays 1]} {
+      lappend cells $master
+      set left [lmap time $left step $delays {expr {$time - $step}}]
+    }
+  }
+  lappend cells $tail
+  return $cells
+}
+proc pad_delay {cells} {
+  set total {0.0 0.0}
+  foreach master $cells {
+    set delays [expr {$master eq [lindex $::cts_pad_tail 0] ? [lindex $::cts_pad_tail 1] : [dict get $::cts_pad_cells $master]}]
+    set total [lmap time $total step $delays {expr {$time + $step}}]
+  }
+  return $total
+}
+
+# A pad at the input of a tree cell, beside it
+proc add_pad {block inst masters} {
+  set term [dict get $::balance_cells $inst]
+  set input [$term getNet]
+  lassign [$inst getLocation] x y
+  foreach name $masters {
+    set index [incr ::balance_pad_count]
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster ${name}_ASAP7_75t_$::primary_tag] "clkpad_$index"]
+    set net [odb::dbNet_create $block "clknet_pad_$index"]
+    $net setSigType CLOCK
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    [$pad findITerm A] connect $input
+    [$pad getFirstOutput] connect $net
+    set input $net
+  }
+  $term disconnect
+  $term connect $input
+}
+
+# Pads from the root down
+# A cell gets a pad for what its latest sink lacks against the target at both corners, and its
+# subtree counts the pad before the cells below are padded. The first cell of a pad is slower
+# than the rest, so a few rounds are made.
+proc balance_at_gates {block targets} {
+  detailed_placement
+  estimate_parasitics -placement
+  sta::delays_invalid
+  lassign [latest_arrivals $block] cells children latest
+  set ::balance_cells $cells
+  set added 0
+  set padded 0
+  set pending [list [list [[$block findBTerm clk] getNet] {0.0 0.0}]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net above
+    if {![dict exists $children $net]} continue
+    foreach inst [dict get $children $net] {
+      set below [output_net $inst]
+      if {![dict exists $latest $below]} continue
+      set lack [lmap target $targets time [dict get $latest $below] shift $above {
+        expr {$target - $time - $shift}
+      }]
+      set masters [pad_cells $lack]
+      set shift $above
+      if {[llength $masters]} {
+        add_pad $block $inst $masters
+        incr added [llength $masters]
+        incr padded
+        set shift [lmap time $above step [pad_delay $masters] {expr {$time + $step}}]
+      }
+      lappend pending [list $below $shift]
+    }
+  }
+  return [list $added $padded]
+}
+
+proc tree_latest {block} {
+  detailed_placement
+  estimate_parasitics -placement
+  sta::delays_invalid
+  lassign [latest_arrivals $block] cells children latest
+  return [dict get $latest [[$block findBTerm clk] getNet]]
+}
