@@ -426,3 +426,129 @@ global route (``runs/run14.rst``).
        sign-off judges the routed edge. In split-38, six nets were left at
        38.3 to 54.0 ps at SS.
      - The stage's log. Not done: a planted single-load leaf.
+
+Clock section, fifth review
+---------------------------
+
+The clock section was reviewed a fifth time once the tree followed the
+gating and the branches were balanced at the gates, by a reviewer who saw
+only the requirements and the plan and worked the cases by hand from the
+plan's figures. The cases F1 to F14 came out of it. The trials gt1 to gt9
+are tree stages on run14's placement (``runs/run15.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - A fine gate of 130 registers within 40 µm goes to the tree builder
+       and gets two buffer levels, which can set the balance target.
+     - major
+     - This happened. In gt8b the latest register before the balance
+       (425.3 ps at SS) sits behind ``u_ingest._1444_``, a fine gate of
+       127 registers over 141 µm that the tree builder gave two levels, and
+       every other branch was padded to it. Not changed in run15: a limit
+       counted in leaves, or a second leaf level of our own, was not tried.
+     - gt8b's tree stage before the balance (``make clock-tables`` on
+       ``cts_unbalanced.odb``).
+   * - F2
+     - A gate of 20 registers over 60 µm goes to the tree builder, which
+       splits nothing at 20 sinks, and a slow net left by the split is only
+       listed.
+     - major
+     - The tree builder always makes at least one split, so such a gate
+       drives a root buffer and leaves, not its registers. A net still over
+       the limit is listed and the stage goes on, since sign-off judges the
+       routed edge at TT.
+     - The stage's log (gt8b: no leaf left over 38 ps). Sign-off clock-pin
+       slew at TT on run15.
+   * - F3
+     - A split adds inputs to a gate's net after the gate was sized.
+     - minor
+     - The split works on buffer-driven nets only, so the new buffer joins
+       the leaf's input net, not the gate's output.
+     - The stage's log names every split with its driver.
+   * - F4
+     - A gate still over the limit at ICGx5 gets a leaf buffer, which can
+       become the latest branch; the corner of the 60 ps limit is not said.
+     - minor
+     - The limit is the sign-off's, at TT. Seven gates took a leaf buffer
+       in gt8b, and the latest branch was not one of them.
+     - Sign-off clock-pin slew at TT on run15.
+   * - F5
+     - A register file hung late on its coarse gate's tree cannot be pulled
+       earlier by pads, and its inputs lose hold at FF.
+     - major
+     - The register files count in the balance, 5 ps late at FF, so a pad
+       above them is sized for them too. They are never the latest sink.
+     - gt8b: register files 389 to 406 ps at SS, flops 392 to 422. Sign-off
+       hold at FF on run15.
+   * - F6
+     - A pad at a leaf delays the flops but not a register file fed from
+       the leaf's input net, and the pads' steps exceed the 5 ps lead.
+     - minor
+     - Holds as described: the lead only shifts the target, the step sets
+       the result. The hold cells on the register files' inputs are counted.
+     - ``make clock-tables`` hold pairs on run15.
+   * - F7
+     - A branch 3 ps short at SS and 15 ps short at FF gets no pad and stays
+       early at FF.
+     - minor
+     - Holds by design: no pad pushes a branch past the latest register at
+       either corner. Hold repair covers what is left.
+     - gt8b: 28 ps of skew at FF. Hold cells counted on run15.
+   * - F8
+     - The skew at SS (37 ps in gt5) is above the 30 ps of the per-stage
+       budget.
+     - minor
+     - The budget was written for release 1.0's tree. gt8b read 30 ps at SS;
+       setup is timed by the sign-off on the extracted tree.
+     - Sign-off setup at SS on run15.
+   * - F9
+     - The split and the balance read timing in the session that edits the
+       tree, which kept stale slews before.
+     - major
+     - Each round runs a new placement estimate and marks all delays invalid
+       before it reads. A fresh session reads the saved tree again.
+     - gt5: the stage's last round read 450.0 ps at SS and 248.5 ps at FF,
+       the repair session's tree 448.7 and 247.9 on a fresh reading.
+   * - F10
+     - The leaves' signal-wire estimate biases the balance between branches.
+     - major
+     - None at the tree stage. The port-skew stage and the ECO work on the
+       extracted wires.
+     - run15's routed clock tables against gt8b's estimate.
+   * - F11
+     - Port registers on shallow branches carry most pads and may sit far
+       from the mean; the port-skew stage cannot take a pad out.
+     - minor
+     - The port-skew stage swaps threshold flavours on the branch, pads
+       included, as before.
+     - Sign-off port skew on run15.
+   * - F12
+     - Pads on the ungated root switch in every cycle and count against the
+       idle share.
+     - major
+     - This happened. gt5's BUFx2 pads, 258 on the root, took idle to 9.1%
+       and partial to 46.7%. Pads are now HB delay cells ending in a BUFx2,
+       and the shallow sinks of ``clk`` share one pad behind one buffer.
+     - gt6, gt8b and run15: ``make tree-estimate`` and ``make power``.
+   * - F13
+     - Scan hops between two gates' branches see their skew as hold time.
+     - minor
+     - Holds: hold repair sees the shift paths, as before.
+     - Sign-off hold in the shift mode and ``make scan-shift`` on run15.
+   * - F14
+     - The ECO's hold margin matches the 4 to 6 ps seen in another block
+       with nothing to spare, and "ECO" means a change after freeze in the
+       requirements.
+     - minor
+     - The margin is 8 ps. The stage is the flow's last repair on the
+       routed database, named ECO since release 1.0, not a change after
+       freeze.
+     - Sign-off hold at FF and SS in both modes on run15.

@@ -41,6 +41,17 @@ run13b       a7a8f82  GDS, sign-off       +20.3   0       -7.1     0         0  
 split-38     3a6b689  global route        -1.26   -2.31   +9.89    0         -    10,001
 split-38h    3a6b689  clock tree          +1.67   0       -34.5    -         -    9,988
 run14        3a6b689  GDS, sign-off       +18.1   0       +1.1     0         0    9,920
+gt-bl        6493d32  clock tree          +1.37   0       +0.45    -         -    9,998
+gt1          6493d32  clock tree          +2.63   0       +8.76    -         -    10,092
+gt2c         6493d32  clock tree          +3.13   0       +7.99    -         -    10,035
+gt3          6493d32  clock tree          +3.15   0       +9.08    -         -    10,049
+gt4          6493d32  clock tree          -       -       -        -         -    -
+gt5          6493d32  global route        -1.89   -1.89   +10.03   0         -    10,021
+gt6          6493d32  global route        -1.96   -2.75   +10.01   0         -    10,022
+gt7          6493d32  global route        -2.28   -2.28   +10.01   0         -    10,011
+gt8a         6493d32  global route        -1.86   -1.95   +10.01   0         -    9,992
+gt8b         5a46ece  global route        -7.90   -9.26   +10.00   0         -    9,985
+gt9          5a46ece  clock tree          -       -       -        -         -    -
 ===========  =======  ==================  ======  ======  =======  ========  ===  ========
 
 run2, run5, run6 and run7 figures are the sign-off command's (extracted,
@@ -81,6 +92,9 @@ whose halves took the next smaller buffer, at its tree stage; it was not
 kept. run14 is the release run of 1.1 from an empty build folder; its
 command failed only on the pending rows that nothing failed under, and
 the release run of commit 4569aa6 on its build folder passed
-(``run14.rst``). Records: ``synthesis.rst`` (synth-n4 and the
+(``run14.rst``). The gt rows are the tree trials for release 1.2 on run14's
+placement, with four threads: variants of the tree stage on top of 6493d32,
+of which 5a46ece keeps gt8b's; gt4 overshot its target and gt9 stopped in
+the tree builder (CTS-0065), so neither has figures (``run15.rst``). Records: ``synthesis.rst`` (synth-n4 and the
 candidate count), ``early_constraints.rst`` (early-1),
 ``placement.rst`` (run1), ``mutants.rst``, ``gatesim.rst`` and ``clock_tree.rst`` (run2, run3).
