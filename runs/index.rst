@@ -52,6 +52,7 @@ gt7          6493d32  global route        -2.28   -2.28   +10.01   0         -  
 gt8a         6493d32  global route        -1.86   -1.95   +10.01   0         -    9,992
 gt8b         5a46ece  global route        -7.90   -9.26   +10.00   0         -    9,985
 gt9          5a46ece  clock tree          -       -       -        -         -    -
+run15        5a46ece  GDS, sign-off       +16.2   0       +7.8     0         0    9,904
 ===========  =======  ==================  ======  ======  =======  ========  ===  ========
 
 run2, run5, run6 and run7 figures are the sign-off command's (extracted,
@@ -95,6 +96,9 @@ the release run of commit 4569aa6 on its build folder passed
 (``run14.rst``). The gt rows are the tree trials for release 1.2 on run14's
 placement, with four threads: variants of the tree stage on top of 6493d32,
 of which 5a46ece keeps gt8b's; gt4 overshot its target and gt9 stopped in
-the tree builder (CTS-0065), so neither has figures (``run15.rst``). Records: ``synthesis.rst`` (synth-n4 and the
+the tree builder (CTS-0065), so neither has figures. run15 is the run of
+release 1.2 from run14's placement; the command failed it on one clock
+pin's slew at TT, and ``make power`` on the partial-load share
+(``run15.rst``). Records: ``synthesis.rst`` (synth-n4 and the
 candidate count), ``early_constraints.rst`` (early-1),
 ``placement.rst`` (run1), ``mutants.rst``, ``gatesim.rst`` and ``clock_tree.rst`` (run2, run3).
