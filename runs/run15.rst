@@ -218,8 +218,8 @@ legalized the tree again. Both rows stand in ``signoff/pending``. Every other
 item passed: setup +16.2 ps at SS, hold +7.8 ps at FF and +16.7 ps at SS in
 both modes, port skew 19.1 ps, IR drop 1.48% (VSS) and 1.18% (VDD).
 Of the own scripts, scan shift (8 of 8 chains), reset four-state,
-``make metrics`` passed, and ``make power`` failed on the
-partial-load share:
+``make metrics``, ``make views-check`` (22 of 22) and every self-test
+passed, and ``make power`` failed on the partial-load share::
 
   PASS idle share: 7.4% of full load, within the 15% limit
   FAIL partial share: 45.3% of full load, over the 45% limit
