@@ -12,15 +12,17 @@ candidates.
 
 Release 1.1 (commit 4569aa6, run14) is the last release that is signed off.
 Release 1.2 is the clock tree that follows the gating, built by commit
-5a46ece as run15 and recorded by the commits after it. It is not signed off: the command ended
+5a46ece as run15 and recorded by the commits after it. It is not signed
+off: the command ended
 `SIGNOFF FAIL sao (not signed off): 28 passed; failed: clocks`, on one
 register clock pin at 68.6 ps against the 60 ps limit at TT in both modes,
 and `make power` reads the partial load at 45.3% of full load against its
 45% limit. Both stand in `signoff/pending` with their cause. Every other
-check of the command passed under the release bars, and the clock and hold
-targets of 1.2 were met: the flops are clocked 353.9 to 398.1 ps after the
+check of the command passed under the release bars, and the insertion, skew
+and hold targets of 1.2 were met: the flops are clocked 353.9 to 398.1 ps after the
 pin at SS (44.2 ps of skew, against 385.1 to 540.5 ps and 155.4 ps in 1.1),
-and hold is +7.8 ps at FF and +16.7 ps at SS in both modes (runs/run15.rst).
+and hold is +7.8 ps at FF and +16.7 ps at SS in both modes. The register
+files sit 19 ps ahead of the flops' window at SS (runs/run15.rst).
 
 Release 1.0 is commit 2dc875e (run12, runs/run12.rst), signed off from an
 empty build folder like 1.1.
