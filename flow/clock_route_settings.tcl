@@ -40,6 +40,8 @@ set cts_pad_cells {HB4xp67 {75.0 37.5} HB3xp67 {57.0 29.0} HB2xp67 {37.0 18.5} H
 set cts_pad_tail {BUFx2 {25.0 13.0}}
 set cts_macro_lead_ps 5.0
 set cts_pad_rounds 4
+# The pads aim this far (ps at SS and FF) ahead of the latest register.
+set cts_pad_tolerance {0.0 0.0}
 
 # Leaf split
 # The tree builder sizes a leaf by its load alone. With regions of 40, leaves of 17 to 56
@@ -49,7 +51,9 @@ set cts_pad_rounds 4
 # along its longer side, each half with its own buffer of the leaf's size. On run13's tree
 # stage, no leaf at or below 39 ps in this estimate routed above 37.2 ps at TT (runs/run14.rst).
 set cts_leaf_slew_limit 38
-set cts_leaf_split_rounds 3
+set cts_leaf_reach 40
+set cts_leaf_gap 10
+set cts_leaf_split_rounds 4
 
 # Global-route capacity adjustment by layer
 # With 0.25 on every layer, release 1.0 routed 39% of M2's capacity and 4 to 6% of M5 to M7,

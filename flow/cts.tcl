@@ -65,7 +65,7 @@ puts "shallow branch of clk: $moved sinks"
 puts "fine gates driving their registers: [llength $own_gates], clock nets left to the tree builder: [llength $tree_nets]"
 
 # Tree
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -dont_use_dummy_load \
   -sink_clustering_enable -repair_clock_nets -clk_nets [join [lmap net $tree_nets {$net getName}] " "]
 puts "tree builder's latency buffers taken out: [remove_balance_buffers $block]"
 lassign [build_gate_leaves $block $own_gates $cts_gate_leaf_loads $cts_gate_leaf_span $cts_gate_leaf_buffer] direct leaves
@@ -74,10 +74,34 @@ lassign [size_gates $block $own_gates $cts_gate_sizes $cts_leaf_slew_limit $cts_
 puts "fine gates: $resized size steps, [llength $left] still over the limit, [buffer_slow_gates $block $left $cts_gate_leaf_buffer] of them given a leaf buffer"
 
 # Leaf split
-# A clock net whose worst register clock pin is slower than cts_leaf_slew_limit (ps, slow corner,
-# placement estimate) gets a second buffer of its size: its loads are sorted along the longer side
-# of their bounding box, the far half moves to the new buffer, and each buffer stands at the
-# centre of its half. The estimate is taken again after each round.
+# A clock net is split when its worst register clock pin is slower than cts_leaf_slew_limit (ps,
+# slow corner, placement estimate) or when a register lies farther than cts_leaf_reach (um) from
+# its driver. It gets a second buffer of its size: its loads are sorted along the longer side of
+# their bounding box and cut at the widest gap between neighbours where that gap is at least
+# cts_leaf_gap (um), else at the middle; the far part moves to the new buffer, and each buffer
+# stands at the centre of its part. The estimate is taken again after each round. The reach rule
+# is there because the estimate missed the far registers of run15's leaves: leaves reaching 69
+# to 79 um read within 38 ps at SS and routed at 50 to 69 ps at TT (runs/run16.rst).
+proc leaf_reach {net} {
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver eq ""} {
+    return 0.0
+  }
+  lassign [$driver getAvgXY] found x0 y0
+  set reach 0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lassign [$term getAvgXY] found x y
+      set reach [expr {max($reach, abs($x - $x0) + abs($y - $y0))}]
+    }
+  }
+  return [expr {$reach / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
 proc slow_leaves {} {
   estimate_parasitics -placement
   # Buffers and nets made through the database leave the timer's delays as they were.
@@ -93,8 +117,9 @@ proc slow_leaves {} {
   set slow {}
   dict for {net entry} $worst {
     lassign $entry slew sta_net
-    if {$slew > $::cts_leaf_slew_limit} {
-      lappend slow [list $net $slew $sta_net]
+    set reach [leaf_reach $net]
+    if {$slew > $::cts_leaf_slew_limit || $reach > $::cts_leaf_reach} {
+      lappend slow [list $net $slew $sta_net $reach]
     }
   }
   return $slow
@@ -103,7 +128,7 @@ proc split_leaves {round slow} {
   set block [ord::get_db_block]
   set count 0
   foreach entry $slow {
-    lassign $entry net worst sta_net
+    lassign $entry net worst sta_net reach
     set driver ""
     set loads {}
     foreach term [$net getITerms] {
@@ -115,7 +140,7 @@ proc split_leaves {round slow} {
       }
     }
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $loads] < 2} {
-      puts [format "leaf %s at %.1f ps is not split: no buffer with two loads drives it" [$net getName] $worst]
+      puts [format "leaf %s at %.1f ps, %.1f um is not split: no buffer with two loads drives it" [$net getName] $worst $reach]
       continue
     }
     set xs [lmap load $loads {lindex $load 1}]
@@ -123,9 +148,22 @@ proc split_leaves {round slow} {
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
       >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
     set loads [lsort -integer -index $axis $loads]
-    set half [expr {[llength $loads] / 2}]
-    set near [lrange $loads 0 [expr {$half - 1}]]
-    set far [lrange $loads $half end]
+    set cut [expr {[llength $loads] / 2}]
+    set widest 0
+    for {set i 1} {$i < [llength $loads]} {incr i} {
+      set gap [expr {[lindex $loads $i $axis] - [lindex $loads [expr {$i - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set widest_at $i
+      }
+    }
+    set how "middle"
+    if {$widest >= $::cts_leaf_gap * [$block getDbUnitsPerMicron]} {
+      set cut $widest_at
+      set how [format "gap of %.1f um" [expr {$widest / double([$block getDbUnitsPerMicron])}]]
+    }
+    set near [lrange $loads 0 [expr {$cut - 1}]]
+    set far [lrange $loads $cut end]
     set index [incr ::leaf_split_count]
     set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_split_$index"]
     set leaf [odb::dbNet_create $block "clknet_split_$index"]
@@ -143,8 +181,8 @@ proc split_leaves {round slow} {
       $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
       $inst setPlacementStatus PLACED
     }
-    puts [format "leaf split %d: %s at %.1f ps, %d loads to %s and %d to %s" $round [$net getName] \
-      $worst [llength $near] [$driver getName] [llength $far] [$buffer getName]]
+    puts [format "leaf split %d: %s at %.1f ps, %.1f um, cut at the %s: %d loads to %s and %d to %s" $round \
+      [$net getName] $worst $reach $how [llength $near] [$driver getName] [llength $far] [$buffer getName]]
     # Reading the halves' slews here brings the timer's graph up to date with the new buffer; the
     # next round's estimate went on reading the slews from before the split without it.
     set now [lmap half_net [list $sta_net [get_nets [$leaf getName]]] {
@@ -166,9 +204,9 @@ for {set round 1} {$round <= $cts_leaf_split_rounds} {incr round} {
   if {$split == 0} break
 }
 set left [slow_leaves]
-puts "leaf split: $::leaf_split_count buffers added, [llength $left] leaves still over $cts_leaf_slew_limit ps"
+puts "leaf split: $::leaf_split_count buffers added, [llength $left] leaves still over $cts_leaf_slew_limit ps or $cts_leaf_reach um"
 foreach entry $left {
-  puts [format "leaf split left: %s at %.1f ps" [[lindex $entry 0] getName] [lindex $entry 1]]
+  puts [format "leaf split left: %s at %.1f ps, %.1f um" [[lindex $entry 0] getName] [lindex $entry 1] [lindex $entry 3]]
 }
 
 # Register-file clock pins back on the tree
@@ -345,13 +383,20 @@ global_connect
 write_db $build_dir/cts_unbalanced.odb
 set latest [tree_latest $block]
 puts [format "balance: latest register %.1f ps at SS, %.1f ps at FF before" {*}$latest]
+set targets [lmap time $latest tolerance $cts_pad_tolerance {expr {$time - $tolerance}}]
+puts [format "balance: target %.1f ps at SS, %.1f ps at FF" {*}$targets]
 for {set round 1} {$round <= $cts_pad_rounds} {incr round} {
-  lassign [balance_at_gates $block $latest] added padded
+  lassign [balance_at_gates $block $targets] added padded
   puts [format "balance round %d: %d pad cells at %d tree cells, latest register now %.1f ps at SS, %.1f ps at FF" \
     $round $added $padded {*}[tree_latest $block]]
   if {$added == 0} break
 }
 global_connect
+set left [slow_leaves]
+puts "leaf check after the balance: [llength $left] leaves over $cts_leaf_slew_limit ps or $cts_leaf_reach um"
+foreach entry $left {
+  puts [format "leaf check after the balance: %s at %.1f ps, %.1f um" [[lindex $entry 0] getName] [lindex $entry 1] [lindex $entry 3]]
+}
 
 # Constraints with the tree in place
 set ::clock_tree_built 1
