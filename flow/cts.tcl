@@ -117,6 +117,8 @@ proc slow_leaves {} {
   set slow {}
   dict for {net entry} $worst {
     lassign $entry slew sta_net
+    # The register files' clock pins are off the tree until after the split.
+    if {$net eq "NULL"} continue
     set reach [leaf_reach $net]
     if {$slew > $::cts_leaf_slew_limit || $reach > $::cts_leaf_reach} {
       lappend slow [list $net $slew $sta_net $reach]
