@@ -77,8 +77,9 @@ puts "fine gates: $resized size steps, [llength $left] still over the limit, [bu
 # A clock net is split when its worst register clock pin is slower than cts_leaf_slew_limit (ps,
 # slow corner, placement estimate) or when a register lies farther than cts_leaf_reach (um) from
 # its driver. It gets a second buffer of its size: its loads are sorted along the longer side of
-# their bounding box and cut at the widest gap between neighbours where that gap is at least
-# cts_leaf_gap (um), else at the middle; the far part moves to the new buffer, and each buffer
+# their bounding box and cut, for a leaf over the reach, at the widest gap between neighbours where
+# that gap is at least cts_leaf_gap (um), else at the middle; the far part moves to the new buffer,
+# and each buffer
 # stands at the centre of its part. The estimate is taken again after each round. The reach rule
 # is there because the estimate missed the far registers of run15's leaves: leaves reaching 69
 # to 79 um read within 38 ps at SS and routed at 50 to 69 ps at TT (runs/run16.rst).
@@ -160,7 +161,7 @@ proc split_leaves {round slow} {
       }
     }
     set how "middle"
-    if {$widest >= $::cts_leaf_gap * [$block getDbUnitsPerMicron]} {
+    if {$reach > $::cts_leaf_reach && $widest >= $::cts_leaf_gap * [$block getDbUnitsPerMicron]} {
       set cut $widest_at
       set how [format "gap of %.1f um" [expr {$widest / double([$block getDbUnitsPerMicron])}]]
     }
