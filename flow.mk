@@ -67,7 +67,7 @@ $(eval $(call sao_stamp,pdn,flow/pdn.tcl $(SAO_SETTINGS),floorplan))
 $(eval $(call sao_stamp,place_global,flow/place_global.tcl flow/rc.tcl $(SAO_SDC) $(SAO_SETTINGS),pdn))
 $(eval $(call sao_stamp,scan_stitch,flow/scan_stitch.tcl $(SAO_SETTINGS),place_global))
 $(eval $(call sao_stamp,place,flow/place.tcl flow/rc.tcl flow/layout_image.py $(SAO_SDC) $(SAO_SETTINGS),scan_stitch))
-$(eval $(call sao_stamp,cts,flow/cts.py flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/cts_repair.tcl \
+$(eval $(call sao_stamp,cts,flow/cts.py flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/leaf_split.tcl flow/cts_repair.tcl \
   flow/clock_route_settings.tcl $(SAO_CORNERS) $(SAO_SDC),place))
 $(eval $(call sao_stamp,grt,flow/global_route.tcl flow/clock_route_settings.tcl $(SAO_CORNERS) $(SAO_SDC),cts))
 $(eval $(call sao_stamp,route,flow/detail_route.tcl $(SAO_CORNERS) $(SAO_SDC),grt))
