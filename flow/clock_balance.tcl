@@ -177,6 +177,28 @@ proc add_pad {block inst masters} {
   $term connect $input
 }
 
+# Gates that pass their pad to the cells below
+# A pad in front of a gate switches whenever the gate's input does, and one below it only while the
+# gate is on. A gate whose net drives tree cells alone, at most cts_pad_below_cells of them, and
+# whose enable has at least cts_pad_below_slack ps of setup slack at SS before the balance leaves
+# its pad to those cells. The slack covers the later clock of the enable's registers once they
+# are padded, and the gate's own earlier clock.
+proc gates_padded_below {block} {
+  lassign [clock_network $block] cells children sinks
+  set below {}
+  dict for {inst term} $cells {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [output_net $inst]
+    if {[dict exists $sinks $net] || ![dict exists $children $net]} continue
+    if {[llength [dict get $children $net]] > $::cts_pad_below_cells} continue
+    set slack [get_property [get_pins "[$inst getName]/ENA"] slack_max]
+    if {$slack >= $::cts_pad_below_slack} {
+      dict set below $inst $slack
+    }
+  }
+  return $below
+}
+
 # Pads from the root down
 # A cell gets a pad for what its latest sink lacks against the target at both corners, and its
 # subtree counts the pad before the cells below are padded. The first cell of a pad is slower
@@ -201,6 +223,9 @@ proc balance_at_gates {block targets} {
         expr {$target - $time - $shift}
       }]
       set masters [pad_cells $lack]
+      if {[dict exists $::pad_below_gates $inst]} {
+        set masters {}
+      }
       set shift $above
       if {[llength $masters]} {
         add_pad $block $inst $masters

@@ -42,6 +42,8 @@ set cts_macro_lead_ps 5.0
 set cts_pad_rounds 4
 # The pads aim this far (ps at SS and FF) ahead of the latest register.
 set cts_pad_tolerance {0.0 0.0}
+set cts_pad_below_cells 0
+set cts_pad_below_slack 200.0
 
 # Leaf split
 # The tree builder sizes a leaf by its load alone. With regions of 40, leaves of 17 to 56

@@ -263,6 +263,8 @@ global_connect
 write_db $build_dir/cts_unbalanced.odb
 set latest [tree_latest $block]
 puts [format "balance: latest register %.1f ps at SS, %.1f ps at FF before" {*}$latest]
+set ::pad_below_gates [gates_padded_below $block]
+puts "balance: [dict size $::pad_below_gates] gates leave their pad to the cells below"
 set targets [lmap time $latest tolerance $cts_pad_tolerance {expr {$time - $tolerance}}]
 puts [format "balance: target %.1f ps at SS, %.1f ps at FF" {*}$targets]
 for {set round 1} {$round <= $cts_pad_rounds} {incr round} {
