@@ -200,9 +200,11 @@ proc gates_padded_below {block} {
 }
 
 # Pads from the root down
-# A cell gets a pad for what its latest sink lacks against the target at both corners, and its
-# subtree counts the pad before the cells below are padded. The first cell of a pad is slower
-# than the rest, so a few rounds are made.
+# A cell gets a pad for what its latest sink lacks against the target at both corners. A round
+# pads one level of the tree, the first from the root that lacks anything, and the next round
+# times the tree again before it goes deeper. A pad's delay varies by 10 ps at SS with the cell
+# that it drives, and when the cells below counted the pads above at their table delays, run16's
+# trials added a BUFx2 at 102 cells in the second round and 43 in the third.
 proc balance_at_gates {block targets} {
   detailed_placement
   estimate_parasitics -placement
@@ -211,10 +213,12 @@ proc balance_at_gates {block targets} {
   set ::balance_cells $cells
   set added 0
   set padded 0
-  set pending [list [list [[$block findBTerm clk] getNet] {0.0 0.0}]]
+  set pending [list [list [[$block findBTerm clk] getNet] {0.0 0.0} 0]]
+  set padded_depth -1
   while {[llength $pending]} {
     set pending [lassign $pending entry]
-    lassign $entry net above
+    lassign $entry net above depth
+    if {$padded_depth >= 0 && $depth > $padded_depth} break
     if {![dict exists $children $net]} continue
     foreach inst [dict get $children $net] {
       set below [output_net $inst]
@@ -231,9 +235,10 @@ proc balance_at_gates {block targets} {
         add_pad $block $inst $masters
         incr added [llength $masters]
         incr padded
+        set padded_depth $depth
         set shift [lmap time $above step [pad_delay $masters] {expr {$time + $step}}]
       }
-      lappend pending [list $below $shift]
+      lappend pending [list $below $shift [expr {$depth + 1}]]
     }
   }
   return [list $added $padded]

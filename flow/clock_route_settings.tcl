@@ -39,10 +39,11 @@ set cts_shallow_buffer BUFx12f_ASAP7_75t_$primary_tag
 set cts_pad_cells {HB4xp67 {75.0 37.5} HB3xp67 {57.0 29.0} HB2xp67 {37.0 18.5} HB1xp67 {20.5 10.5}}
 set cts_pad_tail {BUFx2 {25.0 13.0}}
 set cts_macro_lead_ps 5.0
-set cts_pad_rounds 4
-# The pads aim this far (ps at SS and FF) ahead of the latest register.
-set cts_pad_tolerance {0.0 0.0}
-set cts_pad_below_cells 0
+set cts_pad_rounds 16
+# A gate whose net drives at most this many tree cells, and whose enable has this much setup slack
+# at SS, leaves its pad to those cells (55 gates on run14's placement). The slack covers the pads
+# of the enable's own registers, up to about 150 ps.
+set cts_pad_below_cells 2
 set cts_pad_below_slack 200.0
 
 # Leaf split

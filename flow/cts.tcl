@@ -265,10 +265,8 @@ set latest [tree_latest $block]
 puts [format "balance: latest register %.1f ps at SS, %.1f ps at FF before" {*}$latest]
 set ::pad_below_gates [gates_padded_below $block]
 puts "balance: [dict size $::pad_below_gates] gates leave their pad to the cells below"
-set targets [lmap time $latest tolerance $cts_pad_tolerance {expr {$time - $tolerance}}]
-puts [format "balance: target %.1f ps at SS, %.1f ps at FF" {*}$targets]
 for {set round 1} {$round <= $cts_pad_rounds} {incr round} {
-  lassign [balance_at_gates $block $targets] added padded
+  lassign [balance_at_gates $block $latest] added padded
   puts [format "balance round %d: %d pad cells at %d tree cells, latest register now %.1f ps at SS, %.1f ps at FF" \
     $round $added $padded {*}[tree_latest $block]]
   if {$added == 0} break
