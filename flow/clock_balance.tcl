@@ -251,3 +251,71 @@ proc tree_latest {block} {
   lassign [latest_arrivals $block] cells children latest
   return [dict get $latest [[$block findBTerm clk] getNet]]
 }
+
+# Smaller buffers on early branches
+# An early branch takes a slower, smaller buffer before it takes a pad, which saves the buffer's
+# power where the pad would add its own. From the root down, each tree buffer steps down the
+# size list while the delay that it adds fits what its latest register lacks at both corners and
+# its loads' clock edges stay within the leaf limit (registers) or the buffer limit (cells).
+proc pin_name {term} {
+  return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+}
+proc load_slew {net} {
+  set worst_register 0.0
+  set worst_cell 0.0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set slew [get_property [get_pins [pin_name $term]] slew_max]
+    if {[regexp {^(DFF|SDF)} [[[$term getInst] getMaster] getName]]} {
+      set worst_register [expr {max($worst_register, $slew)}]
+    } else {
+      set worst_cell [expr {max($worst_cell, $slew)}]
+    }
+  }
+  return [expr {$worst_register <= $::cts_leaf_slew_limit && $worst_cell <= $::cts_gate_buffer_slew_limit}]
+}
+proc downsize_early_buffers {block targets} {
+  detailed_placement
+  estimate_parasitics -placement
+  sta::delays_invalid
+  lassign [latest_arrivals $block] cells children latest
+  set sizes [lmap name $::cts_downsize_buffers {[ord::get_db] findMaster ${name}_ASAP7_75t_$::primary_tag}]
+  set resized 0
+  set steps 0
+  set pending [list [list [[$block findBTerm clk] getNet] {0.0 0.0}]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net above
+    if {![dict exists $children $net]} continue
+    foreach inst [dict get $children $net] {
+      set below [output_net $inst]
+      if {![dict exists $latest $below]} continue
+      set shift $above
+      set index [lsearch -exact [lmap master $sizes {$master getName}] [[$inst getMaster] getName]]
+      if {$index > 0 && ![string match clkbuf_macro_* [$inst getName]]} {
+        set lack [lmap target $targets time [dict get $latest $below] step $above {expr {$target - $time - $step}}]
+        set output [$inst getFirstOutput]
+        set before [lmap corner {slow fast} {clock_arrival $output $corner}]
+        set added {0.0 0.0}
+        while {$index > 0} {
+          set master [$inst getMaster]
+          $inst swapMaster [lindex $sizes [expr {$index - 1}]]
+          set delay [lmap corner {slow fast} time $before {expr {[clock_arrival $output $corner] - $time}}]
+          if {[lindex $delay 0] > [lindex $lack 0] || [lindex $delay 1] > [lindex $lack 1] || ![load_slew $below]} {
+            $inst swapMaster $master
+            break
+          }
+          set added $delay
+          incr index -1
+          incr steps
+        }
+        if {[lindex $added 0] > 0.0} {
+          incr resized
+          set shift [lmap time $above step $added {expr {$time + $step}}]
+        }
+      }
+      lappend pending [list $below $shift]
+    }
+  }
+  return [list $resized $steps]
+}

@@ -45,6 +45,8 @@ set cts_pad_rounds 16
 # of the enable's own registers, up to about 150 ps.
 set cts_pad_below_cells 2
 set cts_pad_below_slack 200.0
+# Sizes that buffers on early branches step down through, before any pad
+set cts_downsize_buffers {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f}
 
 # Leaf split
 # The tree builder sizes a leaf by its load alone. With regions of 40, leaves of 17 to 56

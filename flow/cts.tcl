@@ -263,6 +263,9 @@ global_connect
 write_db $build_dir/cts_unbalanced.odb
 set latest [tree_latest $block]
 puts [format "balance: latest register %.1f ps at SS, %.1f ps at FF before" {*}$latest]
+lassign [downsize_early_buffers $block $latest] resized steps
+puts [format "balance: %d buffers on early branches %d size steps smaller, latest register now %.1f ps at SS, %.1f ps at FF" \
+  $resized $steps {*}[tree_latest $block]]
 set ::pad_below_gates [gates_padded_below $block]
 puts "balance: [dict size $::pad_below_gates] gates leave their pad to the cells below"
 for {set round 1} {$round <= $cts_pad_rounds} {incr round} {
