@@ -218,22 +218,30 @@ The tree builder sizes a leaf from its load alone, and in run13 some of its
 leaves of 17 to 56 registers spread over up to 74 µm and routed 362 register
 clock pins over the 60 ps limit at TT, 116 ps at worst. So after the tree,
 every clock net whose slowest register clock pin is over 38 ps at SS on the
-placement estimate is split in two along the longer side of its loads, the
-far half on a new buffer of the leaf's size, each buffer at the middle of
-its half, for up to three rounds. Only a net driven by a buffer is split,
-since the new buffer joins the buffer's input net, and a net driven by a
-clock gate or left over the limit after three rounds is listed in the
-stage's log. On run13's tree no leaf at or below 39 ps in that estimate
-routed above 37.2 ps at TT. The tree's buffers and nets are made through the
+placement estimate, or which reaches a register more than 40 µm from its
+buffer, is split in two along the longer side of its loads, the far part on
+a new buffer of the leaf's size, each buffer at the middle of its part, for
+up to four rounds. A net over the reach is cut at the widest gap between
+neighbouring loads when that gap is 10 µm or more, so that a far register
+gets a buffer beside it, and any other net is cut in the middle. The reach
+rule came from run15, whose only slew miss (68.6 ps at TT) and its five
+next-slowest pins sat on leaves that reached 69 to 79 µm from their buffer
+and read within 38 ps in the estimate. Only a net driven by a buffer is
+split, since the new buffer joins the buffer's input net, and a net driven
+by a clock gate or left over the limit after four rounds is listed in the
+stage's log, as is every net over the limit or the reach once the tree is
+balanced. On run13's tree no leaf at or below 39 ps in that estimate routed
+above 37.2 ps at TT. The tree's buffers and nets are made through the
 database, and the timer in that session kept stale slews and left hold
 35 ps short, so setup and hold are repaired in a second session that reads
 the saved tree.
 
 The tree builder balances its branches with chains of delay buffers near the
-root, matched to the mean arrival of its deepest net. In run14 that left
-the ungated and root-gated registers up to 140 ps later than the deepest
-gated ones, and the registers were clocked 385 to 541 ps after the ``clk``
-pin at SS. So its delay buffers are taken out, and the branches are
+root, matched to the mean arrival of its deepest net, and with dummy loads on
+its leaves. In run14 that left the ungated and root-gated registers up to
+140 ps later than the deepest gated ones, and the registers were clocked 385
+to 541 ps after the ``clk`` pin at SS. So it adds no dummy loads (159 cells
+and 0.1 mW in run15), its delay buffers are taken out, and the branches are
 balanced at the gates instead. Every register's clock arrival is read at SS
 and at FF on the placement estimate, and from the root down each cell of
 the tree, buffer or gate, gets a pad at its input for what its latest
@@ -245,12 +253,18 @@ register at either corner, and a pad placed high serves every register
 below it. The delay cells keep the pads' power low, which counts on the
 ungated root, where BUFx2 pads alone drew about 0.4 mW (trial gt5). The
 BUFx2 hands on a clean edge, since a pad of delay cells alone slowed the
-cell after it. The first cell of a pad is slower than the rest, so up to
-four rounds are made. The register files count 5 ps late at FF, which puts them
-at the early side of the flops' window. A larger lead saves hold cells on
-their write and address inputs (37 at a 25 ps lead against 390 at 5 ps,
-trials gt2c and gt5), but put them outside the flops' window. On run14's placement the tree stage then read 412 to 449 ps at SS
-and 225 to 248 ps at FF on the placement estimate (trial gt5).
+cell after it. A pad's delay depends on the cell that it drives (a lone
+BUFx2 gave 21 to 38 ps at SS for its 25), so each round pads only the first
+level from the root that lacks anything, and the next round times the tree
+again before it goes deeper, for up to sixteen rounds. A gate whose net
+drives at most two tree cells and no register, and whose enable has at
+least 200 ps of setup slack at SS, leaves its pad to the cells below it,
+where the pad switches only while the gate is on. The slack covers the
+later clock of the enable's registers once they are padded. The register
+files count 5 ps late at FF, which puts them at the early side of the
+flops' window. A larger lead saves hold cells on their write and address
+inputs (37 at a 25 ps lead against 390 at 5 ps, trials gt2c and gt5), but
+put them outside the flops' window.
 
 Setup and hold are then repaired at the slow and fast corners together,
 hold with a 10 ps margin and the HB delay cells. The flow's constraints

@@ -254,9 +254,12 @@ proc tree_latest {block} {
 
 # Smaller buffers on early branches
 # An early branch takes a slower, smaller buffer before it takes a pad, which saves the buffer's
-# power where the pad would add its own. From the root down, each tree buffer steps down the
-# size list while the delay that it adds fits what its latest register lacks at both corners and
-# its loads' clock edges stay within the leaf limit (registers) or the buffer limit (cells).
+# power where the pad would add its own. From the root down, each tree buffer above the fine gates
+# steps down the size list while the delay that it adds fits what its latest register lacks at
+# both corners and its loads' clock edges stay within the leaf limit (registers) or the buffer
+# limit (cells). Buffers below a fine gate keep their size, since they switch only with their
+# registers. Sized down as well, they took 0.63 mW off the full load and 0.14 mW off the partial
+# load at global route (trial gt10e), which left the partial load at 45.2% of full.
 proc pin_name {term} {
   return "[[$term getInst] getName]/[[$term getMTerm] getName]"
 }
@@ -282,17 +285,18 @@ proc downsize_early_buffers {block targets} {
   set sizes [lmap name $::cts_downsize_buffers {[ord::get_db] findMaster ${name}_ASAP7_75t_$::primary_tag}]
   set resized 0
   set steps 0
-  set pending [list [list [[$block findBTerm clk] getNet] {0.0 0.0}]]
+  set pending [list [list [[$block findBTerm clk] getNet] {0.0 0.0} 0]]
   while {[llength $pending]} {
     set pending [lassign $pending entry]
-    lassign $entry net above
+    lassign $entry net above gated
     if {![dict exists $children $net]} continue
     foreach inst [dict get $children $net] {
       set below [output_net $inst]
       if {![dict exists $latest $below]} continue
       set shift $above
+      set fine [expr {$gated || [fine_gate $inst]}]
       set index [lsearch -exact [lmap master $sizes {$master getName}] [[$inst getMaster] getName]]
-      if {$index > 0 && ![string match clkbuf_macro_* [$inst getName]]} {
+      if {!$fine && $index > 0 && ![string match clkbuf_macro_* [$inst getName]]} {
         set lack [lmap target $targets time [dict get $latest $below] step $above {expr {$target - $time - $step}}]
         set output [$inst getFirstOutput]
         set before [lmap corner {slow fast} {clock_arrival $output $corner}]
@@ -314,7 +318,7 @@ proc downsize_early_buffers {block targets} {
           set shift [lmap time $above step $added {expr {$time + $step}}]
         }
       }
-      lappend pending [list $below $shift]
+      lappend pending [list $below $shift $fine]
     }
   }
   return [list $resized $steps]
