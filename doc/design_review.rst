@@ -360,8 +360,10 @@ global route (``runs/run14.rst``).
      - The check is made at the register clock pins, so a slow input edge
        counts. Leaves still over the limit after three rounds are listed.
        The input nets' length and fanout were not reported.
-     - Sign-off clock-pin slew at TT on run14. Not done: a report of
-       buffers for each original leaf.
+     - Sign-off clock-pin slew at TT on run14. Buffers for each original
+       leaf, counted from the stage's log of gt10f (run16's tree): 26
+       leaves were split, 23 into two buffers and 3 into three, none into
+       more (``runs/run16.rst``). The input nets' edges were not reported.
    * - E4
      - A compact leaf of 56 registers may take a split where a larger
        buffer would do.
@@ -425,7 +427,11 @@ global route (``runs/run14.rst``).
        after three rounds is listed in the log and the stage goes on, since
        sign-off judges the routed edge. In split-38, six nets were left at
        38.3 to 54.0 ps at SS.
-     - The stage's log. Not done: a planted single-load leaf.
+     - The stage's log. Since gt10a the cut at the widest gap makes nets of
+       one register (five in gt10f), and none of them was over the limit in
+       the next round or after the balance. A planted single-load leaf over
+       the limit was not built, since it would be a test of the flow script
+       itself.
 
 Clock section, fifth review
 ---------------------------
@@ -454,8 +460,12 @@ are tree stages on run14's placement (``runs/run15.rst``).
        127 registers over 141 µm that the tree builder gave two levels, and
        every other branch was padded to it. Not changed in run15: a limit
        counted in leaves, or a second leaf level of our own, was not tried.
-     - gt8b's tree stage before the balance (``make clock-tables`` on
-       ``cts_unbalanced.odb``).
+       With the reach split (gt10a) the latest register before the balance
+       is still behind that gate, at 411.6 ps (``u_ingest.luma_org[84]``,
+       through the gate as ICGx1, a BUFx12f over 122.5 µm and a leaf of
+       40 registers). Not changed in run16 either.
+     - gt8b's and gt10a's tree stages before the balance (``make
+       clock-tables`` on ``cts_unbalanced.odb``).
    * - F2
      - A gate of 20 registers over 60 µm goes to the tree builder, which
        splits nothing at 20 sinks, and a slow net left by the split is only
@@ -552,3 +562,121 @@ are tree stages on run14's placement (``runs/run15.rst``).
        routed database, named ECO since release 1.0, not a change after
        freeze.
      - Sign-off hold at FF and SS in both modes on run15.
+
+Clock section, sixth review
+---------------------------
+
+The clock section was reviewed a sixth time once the leaf split took a reach
+rule and the balance took smaller buffers, one level a round and pads below
+some gates. The reviewer saw only the requirements and the plan and worked
+the cases G1 to G11 by hand from the plan's figures. The trials gt10a to
+gt10h are tree stages on run14's placement taken through global route, and
+run16 is the release run of their result (``runs/run16.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - A level whose cells lack less than the smallest pad could hold up
+       every later round, and twelve levels may need more than sixteen
+       rounds.
+     - major
+     - A round stops below the first level at which it added a pad, not at
+       the first that lacks, so a cell that lacks less than a pad takes none
+       and the pass goes deeper. The round limit was reached: gt10d and
+       gt10f still added pads at 15 and 2 cells in round 16. run16 keeps 16
+       rounds, and gt10h takes 24. A stage failure on a branch left outside
+       a tolerance was not added.
+     - The stage's log of run16, one line a round.
+   * - G2
+     - A smaller buffer slows the cells below it by more than it adds at
+       its own output, so the branch ends past the latest register.
+     - major
+     - This happened. In gt10f the latest register moved from 411.9 to
+       433.7 ps at SS on the estimate once 97 buffers were sized down, and
+       the pads still aim at 411.9 ps. Reading one stage further down
+       (gt10h) did not cure it. The cause is that a swap drops the
+       estimated parasitics of the buffer's nets until the next estimate,
+       so each step was judged on wires with no load. gt10i judges every
+       step of a level on a fresh estimate, at the cells and registers
+       below, and kept the latest register at 409.6 ps with the same power
+       at global route. run16 keeps gt10f's flow.
+     - gt10f, gt10h and gt10i's tree stages, and run16's clock tables.
+   * - G3
+     - A split adds inputs to a net whose driver is already at its largest
+       size, whose edge can then pass 50 ps at the cells it drives.
+     - major
+     - A split buffer joins its leaf's input net, which is a tree net or a
+       fine gate's net of BUFx8 leaves. The leaf check after the balance
+       lists register clock nets over 38 ps, and it does not look at the
+       inputs of tree cells. Not done: a report of tree-cell inputs over
+       50 ps.
+     - Sign-off slew on every clock pin at TT on run16.
+   * - G4
+     - A branch early at FF but on time at SS keeps its lead at FF, since
+       the pads fit both corners, and costs hold cells.
+     - major
+     - Not changed. The pads fit both corners so that no branch passes the
+       latest register at either.
+     - run16's clock tables at SS and FF, and its hold cell count.
+   * - G5
+     - A gate that is on in a few percent of cycles and drives registers,
+       or more than two cells, keeps its pad on the ungated root.
+     - major
+     - Not changed. The rule is structural and does not read the
+       testbench's activity. In gt10c it moved the pads of 55 gates below
+       them and took the pads from 0.500 to 0.442 mW at full load and
+       0.300 to 0.255 mW at partial load on global-route wires.
+     - ``make tree-estimate`` on gt10a and gt10c, ``make power`` on run16.
+   * - G6
+     - A fine gate of a unit that is on in nearly every streaming cycle
+       doubles its pads below itself and saves nothing.
+     - minor
+     - Not changed. gt10c carried 422 pad cells against gt10a's 346, for
+       less pad power at both loads.
+     - ``make tree-estimate`` on gt10a and gt10c.
+   * - G7
+     - The widest gap can cut off one far register and give it a buffer of
+       the leaf's size, where a cut nearer the group would serve three.
+     - minor
+     - This happened. gt10a's log shows five cuts of one register, each on
+       a BUFx12f. The new buffer is not sized from its own load. The centre
+       of a part is the mean of its loads' positions.
+     - The stage's log of run16 (``runs/run16.rst``).
+   * - G8
+     - A gate that left its pad below can lose its enable's setup slack once
+       the enable's own register is padded later.
+     - minor
+     - The enable pins are setup endpoints of the sign-off at SS in both
+       modes. A separate report for the gates that left their pads was not
+       written.
+     - Sign-off setup on run16.
+   * - G9
+     - The 40 µm reach is not calibrated against routed leaves between
+       40 and 69 µm.
+     - minor
+     - On run15's routed database, the leaves that reached 38 to 43 µm
+       routed at 30.5 to 37.0 ps at TT, one at 59.7 µm at 32.1 ps, and the
+       four at 69 to 79 µm at 49.9 to 68.6 ps. The reach is set below the
+       misses.
+     - run15's routed leaves (``runs/run16.rst``) and run16's sign-off slew.
+   * - G10
+     - The register files' 5 ps lead at FF can end anywhere up to 25 ps
+       ahead, outside the flops' window.
+     - minor
+     - Not changed. run15 had them 19 ps ahead of the flops at SS and
+       inside the window at FF.
+     - run16's clock tables.
+   * - G11
+     - A net over the limit after the split is only listed, and the miss
+       shows at sign-off hours later.
+     - minor
+     - Not changed. The stage lists every such net after the balance as
+       well, and sign-off judges the routed edge at TT.
+     - The stage's log and sign-off slew on run16.

@@ -232,39 +232,54 @@ by a clock gate or left over the limit after four rounds is listed in the
 stage's log, as is every net over the limit or the reach once the tree is
 balanced. On run13's tree no leaf at or below 39 ps in that estimate routed
 above 37.2 ps at TT. The tree's buffers and nets are made through the
-database, and the timer in that session kept stale slews and left hold
-35 ps short, so setup and hold are repaired in a second session that reads
-the saved tree.
+database, and the timer in that session kept stale slews and left hold 35 ps
+short, so setup and hold are repaired in a second session that reads the
+saved tree.
 
 The tree builder balances its branches with chains of delay buffers near the
-root, matched to the mean arrival of its deepest net, and with dummy loads on
-its leaves. In run14 that left the ungated and root-gated registers up to
+root, matched to the mean arrival of its deepest net, and with dummy loads
+on its leaves. In run14 that left the ungated and root-gated registers up to
 140 ps later than the deepest gated ones, and the registers were clocked 385
 to 541 ps after the ``clk`` pin at SS. So it adds no dummy loads (159 cells
 and 0.1 mW in run15), its delay buffers are taken out, and the branches are
 balanced at the gates instead. Every register's clock arrival is read at SS
-and at FF on the placement estimate, and from the root down each cell of
-the tree, buffer or gate, gets a pad at its input for what its latest
-register lacks against the latest register of the whole tree. A pad is a
-run of HB delay cells, longest first, ending in a BUFx2 that drives the
-tree cell. It fits what the branch lacks at both corners (an HB4 counts
-75 ps at SS and 37.5 ps at FF), so that no branch is pushed past the latest
-register at either corner, and a pad placed high serves every register
-below it. The delay cells keep the pads' power low, which counts on the
-ungated root, where BUFx2 pads alone drew about 0.4 mW (trial gt5). The
-BUFx2 hands on a clean edge, since a pad of delay cells alone slowed the
-cell after it. A pad's delay depends on the cell that it drives (a lone
-BUFx2 gave 21 to 38 ps at SS for its 25), so each round pads only the first
-level from the root that lacks anything, and the next round times the tree
-again before it goes deeper, for up to sixteen rounds. A gate whose net
-drives at most two tree cells and no register, and whose enable has at
-least 200 ps of setup slack at SS, leaves its pad to the cells below it,
-where the pad switches only while the gate is on. The slack covers the
-later clock of the enable's registers once they are padded. The register
-files count 5 ps late at FF, which puts them at the early side of the
-flops' window. A larger lead saves hold cells on their write and address
-inputs (37 at a 25 ps lead against 390 at 5 ps, trials gt2c and gt5), but
-put them outside the flops' window.
+and at FF on the placement estimate. From the root down, each buffer above
+the fine gates first steps down through BUFx12f, BUFx8, BUFx6f, BUFx4f,
+BUFx3 and BUFx2 while the delay that it adds fits what its latest register
+lacks at both corners and its loads' edges stay within 38 ps (registers) or
+50 ps (cells) at SS. That delay is read right after the swap, while the
+timer has dropped the estimated parasitics of the buffer's nets, so the
+checks pass steps that they should refuse. In trial gt10f the latest
+register moved from 411.9 to 433.7 ps at SS that way (the root buffer went
+from BUFx12f to BUFx4f), and the pads still aim at the latest register from
+before the steps, so those registers stand up to 22 ps late. Trial gt10i
+judges each step of a level on a fresh estimate. A smaller buffer on an
+early branch saves power where a pad would add its own. Buffers below a fine
+gate keep their size, since they switch only with their registers, and
+sizing them down as well left the partial load at the same share of a lower
+full load (trial gt10e). Then, from the root down, each cell of the tree,
+buffer or gate, gets a pad at its input for what its latest register lacks
+against the latest register of the whole tree. A pad is a run of HB delay
+cells, longest first, ending in a BUFx2 that drives the tree cell. It fits
+what the branch lacks at both corners (an HB4 counts 75 ps at SS and 37.5 ps
+at FF), so that no branch is pushed past the latest register at either
+corner, and a pad placed high serves every register below it. The delay
+cells keep the pads' power low, which counts on the ungated root, where
+BUFx2 pads alone drew about 0.4 mW (trial gt5). The BUFx2 hands on a clean
+edge, since a pad of delay cells alone slowed the cell after it. A pad's
+delay depends on the cell that it drives (a lone BUFx2 gave 21 to 38 ps at
+SS for its 25), so each round pads only the first level from the root at
+which a pad is added, and the next round times the tree again before it goes
+deeper, for up to sixteen rounds. A cell that lacks less than the smallest
+pad (25 ps at SS and 13 ps at FF) takes none and does not hold up the levels
+below it. A gate whose net drives at most two tree cells and no register,
+and whose enable has at least 200 ps of setup slack at SS, leaves its pad to
+the cells below it, where the pad switches only while the gate is on. The
+slack covers the later clock of the enable's registers once they are padded.
+The register files count 5 ps late at FF, which puts them at the early side
+of the flops' window. A larger lead saves hold cells on their write and
+address inputs (37 at a 25 ps lead against 390 at 5 ps, trials gt2c and
+gt5), but put them outside the flops' window.
 
 Setup and hold are then repaired at the slow and fast corners together,
 hold with a 10 ps margin and the HB delay cells. The flow's constraints
