@@ -88,27 +88,25 @@ tree should deliver ``clk`` to the pin so that the block's registers see
 the latency that the Liberty view states, since the port budgets count
 from there.
 
-Clock arrival at the block's clock pins, from run15, the run of release
-1.2 (``make metrics`` on the final layout and its extraction). Release 1.2
-is not signed off: one register clock pin reads 68.6 ps at TT against the
-60 ps limit, and the partial-load share is over its limit (README).
+Clock arrival at the block's clock pins, from run16, the release run of
+1.2 (``make metrics`` on the final layout and its extraction).
 
 ================  ==================  ========  ====================
 Corner            Flops               Skew      Register files
 ================  ==================  ========  ====================
-SS                353.9 to 398.1 ps   44.2 ps   335.2 to 375.1 ps
-FF                192.8 to 225.3 ps   32.5 ps   193.7 to 215.7 ps
+SS                322.7 to 391.9 ps   69.2 ps   322.4 to 361.6 ps
+FF                174.3 to 218.3 ps   44.0 ps   177.6 to 199.0 ps
 ================  ==================  ========  ====================
 
-The mean arrival over the registers, which the port budgets count from, is
-349.8 ps at SS, 250.6 ps at TT and 194.8 ps at FF, and every register on a
-port path lies within 19.1 ps of it (the limit is 47.15 ps). The Liberty
-views carry the clock's insertion inside their port arcs, timed from the
-``clk`` pin with an ideal edge, so the chip's tree sees the block as a set
-of arcs from its own clock pin. run15 leaves +7.8 ps of hold at FF and
-+16.7 ps at SS inside the block in both modes (setup +16.2 ps at SS), which
-is the margin the chip's flat timing has to keep. The thinnest hold path at
-FF runs inside lane 1, from ``u_bank.u2_sum[9]`` to ``u_eval.input_sum[9]``.
+The worst register clock pin reads 44.3 ps at TT, and every register on a
+port path lies within 27.7 ps of the mean arrival over the registers, which
+the port budgets count from (the limit is 47.15 ps). The Liberty views
+carry the clock's insertion inside their port arcs, timed from the ``clk``
+pin with an ideal edge, so the chip's tree sees the block as a set of arcs
+from its own clock pin. run16 leaves +7.9 ps of hold at FF and +8.8 ps at
+SS inside the block in both modes (setup +17.1 ps at SS), which is the
+margin the chip's flat timing has to keep. The thinnest hold path at FF
+runs from ``u_decision.u_ccsao_select.cb_cost[27]`` to the record buffer.
 Release 1.1 left +1.1 ps and 1.0 +4.3 ps. No run of this project has timed
 the block flat inside a chip, so how much of that margin flat timing leaves
 is not known here; the chip team should time the block flat with its own
@@ -145,23 +143,23 @@ nets alternating at a pitch of 6.48 µm across the whole block. The top must
 connect its grid to every strap it crosses, with enough bumps or straps
 that its own drop leaves room for the block's.
 
-The block's static drop in run15 is 1.48% of the supply on VSS and 1.18%
+The block's static drop in run16 is 1.60% of the supply on VSS and 1.04%
 on VDD, at TT with the register-file estimates and with ideal supplies on
-every M9 pin shape, so the top has about 1.5% of the 3% limit for its own
+every M9 pin shape, so the top has about 1.4% of the 3% limit for its own
 grid and bumps.
 
 Power
 -----
 
-Standard-cell power at TT from the testbench's own activity on run15's
+Standard-cell power at TT from the testbench's own activity on run16's
 final netlist and extraction:
 
 ============  ===========  =====================================
 Load          Cells only   With register files (estimate)
 ============  ===========  =====================================
-full          13.05 mW     21.15 mW
-idle          0.97 mW      9.07 mW
-partial       5.91 mW      14.01 mW
+full          12.28 mW     20.38 mW
+idle          0.79 mW      8.89 mW
+partial       5.49 mW      13.59 mW
 ============  ===========  =====================================
 
 The register files are added at their estimated 1.2, 0.9 and 0.6 mW each

@@ -53,6 +53,16 @@ gt8a         6493d32  global route        -1.86   -1.95   +10.01   0         -  
 gt8b         5a46ece  global route        -7.90   -9.26   +10.00   0         -    9,985
 gt9          5a46ece  clock tree          -       -       -        -         -    -
 run15        5a46ece  GDS, sign-off       +16.2   0       +7.8     0         0    9,904
+gt10a        0224ce2  global route        -7.99   -7.99   +9.01    0         -    9,950
+gt10b        0224ce2  global route        -4.73   -14.70  +10.02   0         -    9,953
+gt10c        3a7480f  global route        -8.45   -8.45   +10.03   0         -    9,950
+gt10d        e88f111  global route        -5.24   -17.22  +9.66    0         -    9,947
+gt10e        12ca5f5  global route        -8.54   -23.43  +10.01   0         -    9,866
+gt10f        903ceee  global route        -4.34   -6.47   +8.55    0         -    9,930
+gt10g        903ceee  global route        -4.26   -4.26   +10.02   0         -    9,926
+gt10h        2a4e2be  clock tree          -       -       -        -         -    -
+gt10i        1c15d2c  global route        -5.60   -5.60   +10.04   0         -    9,945
+run16        903ceee  GDS, sign-off       +17.1   0       +7.9     0         0    9,849
 ===========  =======  ==================  ======  ======  =======  ========  ===  ========
 
 run2, run5, run6 and run7 figures are the sign-off command's (extracted,
@@ -99,6 +109,13 @@ of which 5a46ece keeps gt8b's; gt4 overshot its target and gt9 stopped in
 the tree builder (CTS-0065), so neither has figures. run15 is the run of
 release 1.2 from run14's placement; the command failed it on one clock
 pin's slew at TT, and ``make power`` on the partial-load share
-(``run15.rst``). Records: ``synthesis.rst`` (synth-n4 and the
+(``run15.rst``). The gt10 rows are the tree trials of
+``run16.rst`` on the same placement, each through global route with four
+threads: gt10b, gt10c and gt10g changed a setting or a line of the commit
+named in the trial's clone (``run16.rst``), and gt10h was stopped once its tree stage had shown what it
+was for. gt10i is on the branch ``gt10i`` and not in 1.2. run16 is the
+release run of 1.2 from an empty build folder; the command failed it only
+on the two pending rows that nothing failed under, and the release run of
+commit 6d23922 on its build folder passed (``run16.rst``). Records: ``synthesis.rst`` (synth-n4 and the
 candidate count), ``early_constraints.rst`` (early-1),
 ``placement.rst`` (run1), ``mutants.rst``, ``gatesim.rst`` and ``clock_tree.rst`` (run2, run3).

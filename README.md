@@ -8,53 +8,50 @@ CCSAO candidates and their rate-distortion costs to the entropy coder. It is
 one flat ASAP7 macro (`sao_top`) on one 1.06 GHz clock, with three CCSAO
 candidates.
 
-![Routed layout, run15 (5a46ece, the release run of 1.2)](runs/sao_routed.png)
+![Routed layout, run16 (903ceee, the release run of 1.2)](runs/sao_routed.png)
 
-Release 1.1 (commit 4569aa6, run14) is the last release that is signed off.
-Release 1.2 is the clock tree that follows the gating, built by commit
-5a46ece as run15 and recorded by the commits after it. It is not signed
-off: the command ended
-`SIGNOFF FAIL sao (not signed off): 28 passed; failed: clocks`, on one
-register clock pin at 68.6 ps against the 60 ps limit at TT in both modes,
-and `make power` reads the partial load at 45.3% of full load against its
-45% limit. Both stand in `signoff/pending` with their cause. Every other
-check of the command passed under the release bars, and the insertion, skew
-and hold targets of 1.2 were met: the flops are clocked 353.9 to 398.1 ps after the
-pin at SS (44.2 ps of skew, against 385.1 to 540.5 ps and 155.4 ps in 1.1),
-and hold is +7.8 ps at FF and +16.7 ps at SS in both modes. The register
-files sit 19 ps ahead of the flops' window at SS (runs/run15.rst).
+Release 1.2 is commit 903ceee, built as run16 by one `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--release` from a fresh clone with an empty build
+folder. Its clock tree follows the gating and is balanced at the gates. The
+command failed that run only on the two pending rows for clock-pin slew,
+since nothing failed under them any more, and every own script passed. The
+pending list was then emptied (commit 6d23922, no flow input changed), and
+`signoff run --release` of that commit on run16's build folder ended
+`SIGNOFF PASS sao: 29 passed`. The flops are clocked 322.7 to 391.9 ps after the pin at SS
+(69.2 ps of skew, against 385.1 to 540.5 ps and 155.4 ps in 1.1), hold is
++7.9 ps at FF and +8.8 ps at SS in both modes, and full-load power is
+12.283 mW with the partial load at 44.7% (runs/run16.rst). Release 1.1
+(commit 4569aa6, run14) was the last release before it.
 
 Release 1.0 is commit 2dc875e (run12, runs/run12.rst), signed off from an
-empty build folder like 1.1.
+empty build folder like 1.1 and 1.2.
 
 ## Targets and results
 
-All figures of 1.2 are from run15: the sign-off command's, or those of
-`make signoff`'s own scripts on the final netlist. run15 built commit
-5a46ece with `make signoff NUM_CORES=7 SIGNOFF_FLAGS=--release`, from run14's
-placement (its stages up to placement have the same inputs by content, so
-they were copied from a rebuild of run14 rather than run again). Release
-1.1's figures (run14, 4569aa6) and 1.0's (run12, 2dc875e) stand beside
-them.
+All figures of 1.2 are from run16: the sign-off command's, or those of
+`make signoff`'s own scripts on the final netlist. run16 built commit
+903ceee with `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` from an
+empty build folder. Release 1.1's figures (run14, 4569aa6) and 1.0's
+(run12, 2dc875e) stand beside them.
 
-| Target | Specification or aim | Release 1.2 (run15) | Release 1.1 (run14) | Release 1.0 (run12) |
+| Target | Specification or aim | Release 1.2 (run16) | Release 1.1 (run14) | Release 1.0 (run12) |
 |---|---|---|---|---|
-| Full-load power, TT | at most 12.938 mW (release 1.2) | 13.046 mW (missed) | 12.938 mW | 14.707 mW |
-| Idle power | at most 15% of full load | 7.4% (0.969 mW) | 6.5% (0.840 mW) | 5.9% (0.863 mW) |
-| Partial-load power | at most 45% of full load, aim 43% | 45.3% (5.913 mW), over the limit | 44.7% (5.789 mW) | 43.7% (6.426 mW) |
-| Setup at SS, with OCV and uncertainty | 943 ps; 1.2: no thinner than +12.3 ps | +16.2 ps | +18.1 ps | +12.3 ps |
-| Hold at FF and SS, both modes | at least 0; 1.2: at least +5.0 ps | +7.8 ps (FF), +16.7 ps (SS) | +1.1 ps (FF), +3.1 ps (SS) | +4.3 ps (FF) |
-| Clock-pin slew at TT | at most 60 ps; 1.2: at most 45.1 ps | 68.6 ps on one pin, over the limit | 43.7 ps | 45.1 ps |
-| Latest flop clock arrival at SS | 1.2: at most 450 ps, aim 400 ps | 398.1 ps | 540.5 ps | 512 ps |
-| Skew over the flops at SS | 1.2: at most 100 ps, aim 70 ps | 44.2 ps (32.5 ps at FF) | 155.4 ps | 138 ps |
-| Register files against the flops' window | within it | 335.2 to 375.1 ps at SS against 353.9 to 398.1 (19 ps early); 193.7 to 215.7 at FF against 192.8 to 225.3 | 373.9 to 429.0 ps | |
-| Hold cells | 1.2: fewer than 1.1 | 1,437 | 1,692 | |
-| Port skew at SS | at most 47.15 ps; 1.2: at most 35.5 ps | 19.1 ps | 31.6 ps | 35.5 ps |
-| Static IR drop per rail | at most 3% | 1.48% (VSS), 1.18% (VDD) | 1.41%, 1.04% | 1.49%, 1.35% |
-| SLVT share | at most 28% | 13.3% of 51,356 cells | 13.4% of 51,568 | 13.4% of 52,871 |
+| Full-load power, TT | at most 12.938 mW (release 1.2) | 12.283 mW | 12.938 mW | 14.707 mW |
+| Idle power | at most 15% of full load | 6.4% (0.790 mW) | 6.5% (0.840 mW) | 5.9% (0.863 mW) |
+| Partial-load power | at most 45% of full load, aim 43% | 44.7% (5.494 mW) | 44.7% (5.789 mW) | 43.7% (6.426 mW) |
+| Setup at SS, with OCV and uncertainty | 943 ps; 1.2: no thinner than +12.3 ps | +17.1 ps | +18.1 ps | +12.3 ps |
+| Hold at FF and SS, both modes | at least 0; 1.2: at least +5.0 ps | +7.9 ps (FF), +8.8 ps (SS) | +1.1 ps (FF), +3.1 ps (SS) | +4.3 ps (FF) |
+| Clock-pin slew at TT | at most 60 ps; 1.2: at most 45.1 ps | 44.3 ps | 43.7 ps | 45.1 ps |
+| Latest flop clock arrival at SS | 1.2: at most 450 ps, aim 400 ps | 391.9 ps | 540.5 ps | 512 ps |
+| Skew over the flops at SS | 1.2: at most 100 ps, aim 70 ps | 69.2 ps (44.0 ps at FF) | 155.4 ps | 138 ps |
+| Register files against the flops' window | within it | 322.4 to 361.6 ps at SS against 322.7 to 391.9 (0.3 ps early); 177.6 to 199.0 at FF against 174.3 to 218.3 | 373.9 to 429.0 ps | |
+| Hold cells | 1.2: fewer than 1.1 | 1,393 | 1,692 | |
+| Port skew at SS | at most 47.15 ps; 1.2: at most 35.5 ps | 27.7 ps | 31.6 ps | 35.5 ps |
+| Static IR drop per rail | at most 3% | 1.60% (VSS), 1.04% (VDD) | 1.41%, 1.04% | 1.49%, 1.35% |
+| SLVT share | at most 28% | 13.3% of 51,057 cells | 13.4% of 51,568 | 13.4% of 52,871 |
 | Cycles per CTU, input always valid | at most 9,000 | 8,531 | 8,531 | |
-| Size | about 48,000 cells | 47,246 synthesized, 51,356 placed | 47,246, 51,568 | |
-| Utilization | 56% at the start | 55.99% at the start, 58.94% final | 55.99%, 59.04% | |
+| Size | about 48,000 cells | 47,246 synthesized, 51,057 placed | 47,246, 51,568 | |
+| Utilization | 56% at the start | 55.99% at the start, 58.61% final | 55.99%, 59.04% | |
 | Flops behind clock gates | at least 90% | 98.9% (9,968 of 10,080) | 98.9% | |
 | Routing, DRC, LVS, equivalence, RTL | sign-off | pass, 0 router violations | pass | pass |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass | 100%, 99.8%; 27 of 30, 15 of 20 | |
@@ -62,8 +59,8 @@ them.
 | Control outputs known after reset | four-state | pass | pass | |
 
 The worst setup path (SS) and hold path (FF) of the function mode, from the
-command's reports on run15, are in runs/run15_setup_path.txt and
-runs/run15_hold_path.txt.
+command's reports on run16, are in runs/run16_setup_path.txt and
+runs/run16_hold_path.txt.
 
 Power is that of the standard cells at TT from the testbench's own
 activity on the routed netlist with its SPEF (`make power`). The register
@@ -73,12 +70,14 @@ Release 1.2 keeps the RTL (3d659b0), outline and modes of 1.0 and 1.1. Its
 fine clock gates stand at the middle of their registers and drive them
 directly or through one level of leaves; the tree builder builds only the
 trunk, the shallow sinks of `clk` behind one buffer, the coarse gates' nets
-and the larger fine nets; and the branches are balanced by pads of HB delay
-cells at the input of each gate or buffer, from the root down, instead of
-the tree builder's chains at the root (doc/plan.rst, Clocking and reset).
-The ECO keeps hold 8 ps above zero. Where the insertion delay of 1.1 went,
-the trials of two kinds and the record of run15 are in runs/run15.rst, with
-the fifth review of the clock section in doc/design_review.rst (F1 to F14).
+and the larger fine nets, with no dummy loads; a leaf is split when it is
+slow on the estimate or reaches a register beyond 40 µm; and the branches
+are balanced first by smaller buffers above the fine gates on early
+branches, then by pads of HB delay cells at the input of each gate or
+buffer, one tree level a round, from the root down (doc/plan.rst, Clocking
+and reset). The ECO keeps hold 8 ps above zero. The trials and the record
+of run16 are in runs/run16.rst, with the sixth review of the clock section
+in doc/design_review.rst (G1 to G11).
 
 The die is 165.240 x 110.160 µm (18,203 µm²) with a core of 158.760 x
 105.840 µm, set at RTL freeze from a 3:2 core and 56% starting
@@ -90,30 +89,28 @@ those eight.
 
 Closed: specification, reference model, full-size RTL, testbench,
 coverage, mutants, constraints by mode, the flow from synthesis to GDS with
-scan, clock tree with its gates at their registers, leaf split and latency
-balance at the gates, ECO, port-skew stage and views. Each finding of the
+scan, clock tree with its gates at their registers, leaf split by slew and
+reach, latency balance at the gates, ECO, port-skew stage and views. Each finding of the
 plan's reviews has its test or run (doc/design_review.rst), except where
 that table says "not done".
 
 Open:
 
-- One register clock pin at 68.6 ps at TT (limit 60 ps), at the far end
-  of a leaf under the fine gate `u_ingest._1444_`, whose 127 registers
-  spread over 141 µm. The leaf split judged it before the latency balance
-  padded and legalized the tree (runs/run15.rst).
-- The partial-load share is 45.3%, over its 45% limit, and full load
-  13.046 mW, 0.8% over 1.1's. The tree takes power off the fine gates'
-  trees, which switch mostly at full load, and puts pads and a BUFx12f trunk
-  on the ungated root; every tree of this kind read 45.2% to 46.7%.
-- The register files sit up to 19 ps ahead of the earliest flop at SS,
-  inside the flops' window at FF only.
+- The size steps of the balance are judged right after each swap, while
+  the timer has dropped the buffer's estimated parasitics, so the root
+  buffer went from BUFx12f to BUFx4f and the latest registers stand up to
+  22 ps past the pads' target. Judging each step on a fresh estimate
+  (trial gt10i, branch `gt10i`) kept them on target with the same power at
+  global route and is not in 1.2 (runs/run16.rst).
+- The register files' earliest clock pin is 0.3 ps ahead of the earliest
+  flop at SS, and inside the flops' window at FF.
+- The partial-load share meets its limit (44.7%) but not the 43% aim.
 - The mutant scores are one above each bar. The eight survivors are the
   same in every run, and seven of them are proved equivalent by our own
   proofs (`make equiv`, runs/mutants.rst).
-- Review cases E3 and E10 (a report of buffers for each original leaf, a
-  planted single-load leaf) and F1 (a fine gate too large for one leaf level
-  sets the balance target) have no test or change yet
-  (doc/design_review.rst).
+- Review cases F1 (a fine gate too large for one leaf level still sets the
+  balance target), G1 (the sixteenth balance round still added pads), G3,
+  G4, G5, G8 and G11 have no change yet (doc/design_review.rst).
 
 The ECO stage reads the routed database with parasitics extracted in a
 session of its own, since extraction drops the router's patches and a route
@@ -143,7 +140,7 @@ KLayout, Python 3 with pytest, and the ASAP7 platform under `$FLOW_HOME`.
 `signoff` is the project's sign-off; only SIGNOFF PASS is signed off.
 `make ci` runs its function checks (ten cores) and the flow through
 global placement (four) side by side. A run of `.ci/run` from a fresh clone
-of 5a46ece with an empty HOME passed in 781 s, beside two flow runs.
+of 903ceee with an empty HOME passed in 891 s, beside two flow runs.
 
 | Command | Does |
 |---|---|
@@ -165,10 +162,11 @@ of 5a46ece with an empty HOME passed in 781 s, beside two flow runs.
 
 Each own script has a `-selftest` target that feeds it a bad input and
 expects it to fail. A stage runs again when the content of its inputs
-changes. On this machine at seven threads (`NUM_CORES=7`), the flow takes
-about 30 minutes from synthesis to global route, 44 minutes and 20 GB in
-detailed routing and 43 minutes, with two tries, in the ECO (run15), and `signoff run` with the own
-scripts about 30 minutes; results repeat exactly at a fixed thread count.
+changes. On this machine at eight threads (`NUM_CORES=8`), the flow takes
+about 35 minutes from synthesis to global route, 43 minutes and 20 GB in
+detailed routing and 53 minutes and 23 GB, with two tries, in the ECO
+(run16), and `signoff run` with the own scripts about 35 minutes; results
+repeat exactly at a fixed thread count.
 `runs/signoff.csv` is written by `signoff run --record`.
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
