@@ -62,7 +62,7 @@ gt10d    as gt10c, one tree level padded a round         336    1,374   -5.24   
 gt10e    as gt10d, every early tree buffer sized down    311    1,461   -8.54   12.077  6.8%    45.2%
 gt10f    as gt10e, only buffers above the fine gates     310    1,391   -4.34   12.564  6.5%    44.7%
 gt10g    as gt10f, only buffers above every gate         197    1,265   -4.26   12.818  6.5%    44.9%
-gt10h    as gt10f, the delay read one stage down, 24     stopped at the tree stage (below)
+gt10h    as gt10f, the delay read one stage down, 24     -      -       -       -       -       stopped
          rounds
 gt10i    as gt10f, each size step judged on a fresh      291    1,614   -5.60   12.584  6.6%    44.7%
          estimate, one level at a time
