@@ -68,8 +68,8 @@ gt10i    as gt10f, each size step judged on a fresh      291    1,614   -5.60   
          estimate, one level at a time
 =======  ==============================================  =====  ======  ======  ======  ======  =======
 
-Every trial had no overflow and worst hold +8.6 to +10.0 ps at global
-route. The leaf split made 29 or 30 buffers in each, and no original leaf
+Every trial that reached global route had no overflow and worst hold +8.6
+to +10.0 ps there. The leaf split made 29 or 30 buffers in each, and no original leaf
 ended as more than three buffers (review case E3). It cut 11 leaves at a
 gap, five of them around a single register, which each took a BUFx12f
 (review case G7).
