@@ -211,6 +211,10 @@ setup path at SS is the lane 2 register file's read into
 FF runs from ``u_decision.u_ccsao_select.cb_cost[27]`` to the record buffer
 (``run16_hold_path.txt``).
 
+The hold repair that stopped at -34.5 ps (RSZ-0064) on a scan hop in
+split-38h did not recur: no stage's log of run16 has that message, so its
+cause was not looked into again.
+
 Not done
 --------
 
