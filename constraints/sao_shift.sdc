@@ -2,8 +2,9 @@
 set clock_period 10000
 source [file join [file dirname [info script]] sao_clocks.sdc]
 
-# Shift holds scan_en high, so every flop captures SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its own paths to the scan flops and the clock gates' test
+# enables are timed against its budget below. Setup and hold are then checked on the D and SI
+# paths alike at the shift clock, which covers both shift and a capture at that clock.
 
 source [file join [file dirname [info script]] sao_ports.sdc]
 source [file join [file dirname [info script]] sao_streams.sdc]

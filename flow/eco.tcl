@@ -119,13 +119,18 @@ proc slower_master {name} {
   }
   return ""
 }
-# The flow's constraints leave scan_en free, while both sign-off modes hold it, at 0 and at 1.
+# The flow's constraints leave scan_en free, as the shift mode does, while the function mode
+# holds it at 0. Hold is judged both ways; free, it covers the D and SI paths and scan_en's own.
 proc worst_hold_slack {} {
   set worst {}
-  foreach scan_en {0 1} {
-    set_case_analysis $scan_en [get_ports scan_en]
+  foreach scan_en {0 free} {
+    if {$scan_en ne "free"} {
+      set_case_analysis $scan_en [get_ports scan_en]
+    }
     set slack [sta::worst_slack -min]
-    unset_case_analysis [get_ports scan_en]
+    if {$scan_en ne "free"} {
+      unset_case_analysis [get_ports scan_en]
+    }
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
     }
@@ -259,7 +264,7 @@ set electrical_report [sta::redirect_string_end]
 set hold_slack [worst_hold_slack]
 utl::teeFileBegin $report_dir/eco_swapped.rpt
 report_worst_slack -max
-puts "worst hold slack with scan_en held: [format %.2f $hold_slack]"
+puts "worst hold slack with scan_en at 0 and free: [format %.2f $hold_slack]"
 puts $electrical_report
 utl::teeFileEnd
 # Slew is judged by the sign-off command on its own extraction. On run9 the one pin over the limit

@@ -57,15 +57,20 @@ proc excess {offsets} {
 }
 
 # Worst hold slack and total negative hold slack
-# The flow's constraints leave scan_en free, while both sign-off modes hold it, at 0 and at 1.
+# The flow's constraints leave scan_en free, as the shift mode does, while the function mode
+# holds it at 0. Hold is judged both ways.
 proc hold_slacks {} {
   set worst {}
   set total 0.0
-  foreach scan_en {0 1} {
-    set_case_analysis $scan_en [get_ports scan_en]
+  foreach scan_en {0 free} {
+    if {$scan_en ne "free"} {
+      set_case_analysis $scan_en [get_ports scan_en]
+    }
     set slack [sta::worst_slack -min]
     set total [expr {$total + [sta::total_negative_slack -min]}]
-    unset_case_analysis [get_ports scan_en]
+    if {$scan_en ne "free"} {
+      unset_case_analysis [get_ports scan_en]
+    }
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
     }
@@ -118,7 +123,7 @@ set setup_total_start [sta::total_negative_slack -max]
 lassign [hold_slacks] hold_start hold_total_start
 set slew_start [slew_violations]
 utl::teeFileBegin $report_dir/port_skew_before.rpt
-puts [format "setup worst %.2f ps, total %.2f ps; hold with scan_en held worst %.2f ps, total %.2f ps; slew violations %d" \
+puts [format "setup worst %.2f ps, total %.2f ps; hold with scan_en at 0 and free worst %.2f ps, total %.2f ps; slew violations %d" \
   $setup_start $setup_total_start $hold_start $hold_total_start $slew_start]
 puts [format "farthest port register %s at %s: %+.1f ps, excess over %.0f ps: %.1f ps" \
   {*}[farthest $offsets] $offset_target [excess $offsets]]
@@ -188,7 +193,7 @@ puts "clock cells swapped: [llength $swaps]"
 foreach swap $swaps {
   puts "  [join $swap { }]"
 }
-puts [format "setup worst %.2f ps, total %.2f ps; hold with scan_en held worst %.2f ps, total %.2f ps; slew violations %d" \
+puts [format "setup worst %.2f ps, total %.2f ps; hold with scan_en at 0 and free worst %.2f ps, total %.2f ps; slew violations %d" \
   $setup $setup_total $hold $hold_total $slew]
 puts [format "farthest port register %s at %s: %+.1f ps, excess over %.0f ps: %.1f ps" \
   {*}[farthest $offsets] $offset_target [excess $offsets]]
