@@ -32,7 +32,8 @@ SAO_FINAL     := $(SAO_BUILD_DIR)/final
 SAO_CORNERS   := flow/load_corners.tcl flow/settings.tcl flow/rc.tcl
 SAO_VIEW_CORNERS := slow fast typical
 SAO_VIEW_MODES   := func shift
-SAO_VIEWS     := $(foreach corner,$(SAO_VIEW_CORNERS),$(SAO_FINAL)/$(RTL_TOP)_$(corner).lib) \
+SAO_VIEWS     := $(foreach corner,$(SAO_VIEW_CORNERS),$(SAO_FINAL)/$(RTL_TOP)_$(corner).lib \
+                   $(SAO_FINAL)/$(RTL_TOP)_shift_$(corner).lib) \
                  $(foreach mode,$(SAO_VIEW_MODES),$(SAO_FINAL)/$(RTL_TOP)_$(mode).sdc) \
                  $(SAO_FINAL)/$(RTL_TOP)_physical.v
 
@@ -75,7 +76,7 @@ $(eval $(call sao_stamp,eco,flow/route_rc.tcl flow/eco.sh flow/eco.tcl flow/port
 $(eval $(call sao_stamp,skew,flow/port_skew.tcl flow/port_registers.tcl $(SAO_CORNERS) $(SAO_SDC),eco))
 $(eval $(call sao_stamp,finish,flow/finish.tcl $(SAO_CORNERS),skew))
 $(eval $(call sao_stamp,gds,flow/gds.py,finish))
-$(eval $(call sao_stamp,views,flow/views.tcl flow/views_func.sdc flow/views_mode.tcl flow/views_layout.tcl \
+$(eval $(call sao_stamp,views,flow/views.tcl flow/views_func.sdc flow/views_shift.sdc flow/views_mode.tcl flow/views_layout.tcl \
   flow/port_slack.tcl flow/load.tcl $(SAO_CORNERS) $(SAO_SDC),finish))
 
 $(SAO_NETLIST): $(SAO_STAMP_DIR)/synth.sha
@@ -127,11 +128,14 @@ $(SAO_FINAL)/$(RTL_TOP).gds: $(SAO_STAMP_DIR)/gds.sha | $(SAO_FINAL)/$(RTL_TOP).
 	  -rd "lefs=$(SAO_GDS_LEFS)" -rd "gds_files=$(SAO_GDS_CELLS)" -rd "black_boxes=fakeregfile_.*" \
 	  -rd def_file=$(SAO_FINAL)/$(RTL_TOP).def -rd top_name=$(RTL_TOP) -rd out_file=$@)
 
-# Views for chip integration: Liberty by corner, constraints by mode with the database's slack,
-# the netlist with physical cells and the parasitics by corner. The Liberty views take their
-# input slews from the function mode's session.
+# Views for chip integration: Liberty by mode and corner, constraints by mode with the database's
+# slack, the netlist with physical cells and the parasitics by corner. The Liberty views take
+# their input slews from their mode's session. The function mode's views keep the plain names.
+$(SAO_FINAL)/$(RTL_TOP)_shift_%.lib: $(SAO_STAMP_DIR)/views.sha $(SAO_FINAL)/$(RTL_TOP)_shift.sdc | $(SAO_FINAL)/$(RTL_TOP).odb
+	$(call sao_run,views_shift_$*,MODE=shift CORNER=$* $(OPENROAD) -no_init -exit flow/views.tcl)
+
 $(SAO_FINAL)/$(RTL_TOP)_%.lib: $(SAO_STAMP_DIR)/views.sha $(SAO_FINAL)/$(RTL_TOP)_func.sdc | $(SAO_FINAL)/$(RTL_TOP).odb
-	$(call sao_run,views_$*,CORNER=$* $(OPENROAD) -no_init -exit flow/views.tcl)
+	$(call sao_run,views_$*,MODE=func CORNER=$* $(OPENROAD) -no_init -exit flow/views.tcl)
 
 $(SAO_FINAL)/$(RTL_TOP)_%.sdc: $(SAO_STAMP_DIR)/views.sha | $(SAO_FINAL)/$(RTL_TOP).odb
 	$(call sao_run,views_$*,MODE=$* CORNER="$(SAO_VIEW_CORNERS)" $(OPENROAD) -no_init -exit flow/views_mode.tcl)

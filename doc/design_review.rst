@@ -270,8 +270,8 @@ with lumped loads and no wire resistance, on one assumed branch.
      - major
      - The flow's constraints leave ``scan_en`` free, so every hold repair
        (tree stage, global route, ECO) sees the shift paths, and the ECO
-       judges hold with ``scan_en`` held at 0 and at 1 as the two sign-off
-       modes do. The plan now says so. Chains are stitched by clock net.
+       judges hold with ``scan_en`` held at 0 and free, as the function and
+       shift modes do. The plan says so. Chains are stitched by clock net.
      - Sign-off hold in the shift mode at FF passed on run13 (+0.7 ps), and
        ``make scan-shift`` passed. Hold at SS failed by 1.8 ps on the path
        from ``scan_in[3]`` to the first register of its chain, which sits

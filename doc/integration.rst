@@ -17,8 +17,10 @@ GDS                        ``make gds``, streamed with KLayout using the
                            boxes
 LEF abstract               ``make finish``, with the pins, the M9 supply pins
                            and obstructions over the occupied layers
-Liberty (SS, FF, TT)       ``make views``, one OpenROAD session per corner,
-                           from an SDC without a driving cell
+Liberty (SS, FF, TT)       ``make views``, one OpenROAD session per mode and
+                           corner, from an SDC without a driving cell
+                           (``sao_top_<corner>.lib`` for ``func``,
+                           ``sao_top_shift_<corner>.lib`` for ``shift``)
 Netlist                    ``make finish`` (logic cells) and ``make views``
                            (with taps, fill and supply pins)
 SPEF                       ``make views``, one file per corner
@@ -70,7 +72,7 @@ Ports              ``func``    ``shift``    Comment
 ``rst_n``          470 ps      470 ps
 ``scan_in``,       470 ps      3 ns         held static in function mode
 ``scan_out``
-``scan_en``        held at 0   3 ns         held at 1 in shift mode
+``scan_en``        held at 0   3 ns         timed in shift mode only
 =================  ==========  ===========  ================================
 
 Inputs are modelled as driven by BUFx2_ASAP7_75t_R and outputs as loaded by
@@ -130,10 +132,17 @@ Eight chains, balanced to one flop, run from ``scan_in[i]`` to
 flops have only a QN output, so a chain inverts its data an odd or even
 number of times, and the chain report of the scan-shift simulation gives
 the length and inversion of each chain. Every clock gate opens while
-``scan_en`` is high. ``scan_en`` is timed only in shift mode, with a 3 ns
-budget, so it must settle within 3 ns of a clock edge and stay stable for
-the rest of the cycle. Capture is timed at the shift clock, not at speed.
-In function mode the chip must tie ``scan_en`` low.
+``scan_en`` is high.
+
+Sign-off times the shift mode with ``scan_en`` free, at the 10 ns clock
+and at SS and FF. That covers ``scan_en`` itself, from its pin to the SE
+pins of the 10,080 scan flops and the test enables of the clock gates,
+with its 3 ns budget, so it must settle within 3 ns of a clock edge and
+stay stable until the next one. It also covers the shift paths (SI) and
+the capture paths (D) at the shift clock. Capture is not timed at speed.
+The shift-mode Liberty views carry ``scan_en``'s setup and hold arcs, and
+the function-mode views carry none, since in function mode the chip must
+tie ``scan_en`` low.
 
 Supply
 ------

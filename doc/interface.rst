@@ -94,9 +94,10 @@ Configuration beats
 ~~~~~~~~~~~~~~~~~~~
 
 A beat with ``s_axis_tuser`` = 1 writes one configuration register:
-bits 63:56 hold the register index and bits 31:0 the value. Bits 55:32 and
-``s_axis_tlast`` are ignored. An index not in the table is ignored and does
-not count as a write.
+bits 63:56 hold the register index and bits 31:0 the value. Bits 55:32 are
+ignored, and so is ``s_axis_tlast``, except that a configuration beat with
+TLAST ends a drop (see Malformed streams). An index not in the table is
+ignored and does not count as a write.
 
 =============  =============  ======================================  ==================
 Index          Register       Value fields                            Reset value
@@ -128,22 +129,23 @@ CTU. A full change takes 3 + N beats.
 Flow control
 ~~~~~~~~~~~~
 
-``s_axis_tready`` is a register. It is high while the block is idle or
-receiving a CTU, with two exceptions that keep the next CTU's beats out of
-the current one:
+``s_axis_tready`` is a register. It is high while the block is idle,
+receiving a CTU or dropping beats after a missing TLAST, with two exceptions
+that keep the next CTU's beats out of the current one:
 
 * In the cycle after any cycle in which ``s_axis_tready`` was high and the
   next sample beat would be the CTU's last expected one (beat W·H/2-1), it is
   low. If that beat was not accepted, it rises again in the following cycle,
   so while the source waits it is high in every other cycle.
 * From the acceptance of the CTU's last sample beat (the expected last one,
-  or an earlier beat with TLAST) it stays low until the CTU's decision ends.
+  or an earlier beat with TLAST) it stays low up to and including the cycle
+  in which the CTU's decision ends, apart from the cycle described below.
 
-Because ``s_axis_tready`` is registered, one more beat can be accepted in the
-cycle right after an early TLAST. That beat is held in the input register and
-is processed only after the decision ends: a configuration beat then updates
-the pending registers, and a sample beat starts the next CTU with the active
-settings copied at that time.
+Because ``s_axis_tready`` is registered, it is still high in the cycle right
+after an early TLAST is accepted, so one more beat can be accepted then. That
+beat is held in the input register and is processed only after the decision
+ends: a configuration beat then updates the pending registers, and a sample
+beat starts the next CTU with the active settings copied at that time.
 
 The decision ends in the cycle in which beat 0 of the CTU's record is first
 presented on ``m_axis``. From the last sample beat of a CTU until then, no
@@ -151,12 +153,12 @@ beat is accepted apart from the one held beat above. The decision waits, and
 the input stays stalled, while the previous record has not yet left the
 block's record buffer (see Shared resources).
 
-While ``s_axis_tvalid`` is low the block ignores ``s_axis_tdata``,
-``s_axis_tuser`` and ``s_axis_tlast``. The deblocking filter's output
-register loads only on a transfer, so these lines keep the last beat's values
-until the next beat is presented. Nothing in the block depends on that, but
-the power figures assume it, since lines that fell back to zero between beats
-would switch twice per beat at half input rate.
+As AXI4-Stream allows, ``s_axis_tdata``, ``s_axis_tuser`` and
+``s_axis_tlast`` are free while ``s_axis_tvalid`` is low, and the block
+ignores them then. The power figures are given for the testbench's default,
+which drives these lines to zero between beats (the judged figures), and for
+held lines (the last beat kept between beats), which only the figures given
+with that condition assume.
 
 Statistics
 ----------
@@ -364,7 +366,8 @@ Illegal width or height                write rejected, previous size kept, bit 3
                                        the next CTU's record
 Candidate with more than 64 classes    write rejected, previous setting kept, bit 37 in
                                        the next CTU's record
-Unknown register index                 ignored, no flag
+Unknown register index                 ignored, no flag (inside a CTU it sets bit 35
+                                       like any configuration beat)
 =====================================  ==================================================
 
 Shared resources
@@ -384,9 +387,10 @@ Line-buffer read and rewrite of one word   never in the same cycle: a word is re
 Decision read and clear of one bank entry  the clear lands two cycles after the read of the
                                            same entry, so the read sees the CTU's value
 Configuration beat and a CTU's first       a beat accepted before the first sample beat
-sample beat                                takes effect for that CTU; one accepted after
-                                           it waits for the next CTU (and inside the CTU it
-                                           is ignored, bit 35)
+sample beat                                takes effect for that CTU. One accepted inside
+                                           the CTU is ignored (bit 35), and one accepted
+                                           after its last sample beat takes effect from
+                                           the next CTU
 Reset and a transfer on either stream      reset wins: the beat is neither accepted nor
                                            delivered (see Reset)
 Back-pressure on ``m_axis`` during a       the record is held in the record buffer; the

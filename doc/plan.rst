@@ -286,7 +286,8 @@ hold with a 10 ps margin and the HB delay cells. The flow's constraints
 leave ``scan_en`` free, so every hold repair sees the shift paths too. The
 global-route stage routes the whole block and repairs setup and hold as
 before. The ECO repairs what is left on the extracted wires and judges hold
-with ``scan_en`` held at 0 and at 1, as the two sign-off modes do. It keeps
+with ``scan_en`` held at 0, as the function mode does, and free, as the
+shift mode does. It keeps
 hold 8 ps above zero, first by swapping cells to a slower threshold flavour
 and then with new cells, because hold inside a larger block read 4 to 6 ps
 worse in flat timing than in the block alone, and hand-off wants 5 ps on

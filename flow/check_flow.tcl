@@ -17,50 +17,6 @@ foreach line [split $messages "\n"] {
   }
 }
 
-# Registers behind clock gates
-# With SE held at 1 in shift, OpenSTA passes no clock edge through a clock gate, so every
-# register behind one, and every endpoint that only such registers launch, reads as
-# unconstrained there. Sign-off times them, so they are counted apart here, and any other
-# finding still fails.
-set block [ord::get_db_block]
-set gated {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set pending [list [[$inst findITerm GCLK] getNet]]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach term [$net getITerms] {
-      if {![$term isInputSignal]} continue
-      set load [$term getInst]
-      if {[regexp {BUF|^HB} [[$load getMaster] getName]]} {
-        lappend pending [[$load getFirstOutput] getNet]
-      } else {
-        dict set gated [string map {\\ ""} [$load getName]] 1
-      }
-    }
-  }
-}
-
-proc launched_by_gated {endpoint} {
-  global gated
-  if {[string first / $endpoint] < 0} {
-    set object [get_ports $endpoint]
-  } else {
-    set object [get_pins $endpoint]
-  }
-  set starts [get_fanin -to $object -startpoints_only -flat]
-  if {![llength $starts]} {
-    return 0
-  }
-  foreach start $starts {
-    set name [get_full_name $start]
-    if {[string first / $name] < 0 || ![dict exists $gated [file dirname $name]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
 # Timing setup: clocks, delays and endpoints
 sta::redirect_string_begin
 set clean [check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay \
@@ -68,23 +24,15 @@ set clean [check_setup -verbose -unconstrained_endpoints -no_clock -no_input_del
 set findings [sta::redirect_string_end]
 set heading ""
 set reported {}
-set excused 0
 foreach line [split $findings "\n"] {
   if {[string trim $line] eq ""} continue
   if {![regexp {^\s+(\S+)$} $line -> item]} {
     set heading $line
     continue
   }
-  if {$mode eq "shift" && ([dict exists $gated [file dirname $item]] || [launched_by_gated $item])} {
-    incr excused
-    continue
-  }
   dict lappend reported $heading $item
 }
-if {$excused} {
-  puts "note: $excused endpoints behind clock gates are left to sign-off in mode $mode"
-}
-if {[dict size $reported] || (!$clean && !$excused)} {
+if {[dict size $reported] || !$clean} {
   puts "FAIL check_setup $mode:"
   dict for {heading items} $reported {
     puts "$heading ([llength $items] here)"

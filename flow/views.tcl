@@ -1,19 +1,20 @@
-# Liberty view of sao_top at one corner (CORNER=slow|fast|typical)
+# Liberty view of sao_top in one mode (MODE=func|shift) at one corner (CORNER=slow|fast|typical)
 # Each corner runs in a session of its own: with several loaded, the fast view takes the slow
 # clock-to-output and hides hold misses at the next level.
 source [file join [file dirname [info script]] load_corners.tcl]
 set final_dir $build_dir/final
 set corner $::env(CORNER)
+set mode $::env(MODE)
 read_db $final_dir/$design_top.odb
 read_spef $final_dir/$design_top.spef
 set ::clock_tree_built 1
-read_sdc $flow_dir/views_func.sdc
+read_sdc $flow_dir/views_$mode.sdc
 
 # Input slews
 # The port budgets assume a BUFx2 at every input. The view leaves out its delay but keeps the slew
 # it gives each data input, since the writer takes each constraint as one value at one slew. The
 # clock pin keeps an ideal edge, as the chip's clock tree drives it.
-set handle [open $final_dir/${design_top}_func_timing.txt r]
+set handle [open $final_dir/${design_top}_${mode}_timing.txt r]
 foreach line [split [read $handle] "\n"] {
   lassign $line kind line_corner port rise fall
   if {$kind ne "slew" || $line_corner ne $corner || $port eq "clk"} continue
@@ -22,8 +23,10 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
-set lib_file $final_dir/${design_top}_$corner.lib
-write_timing_model -library_name ${design_top}_$corner $lib_file
+# The function mode's views keep the plain corner names.
+set library ${design_top}_[expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+set lib_file $final_dir/$library.lib
+write_timing_model -library_name $library $lib_file
 
 # Note, outline area, leakage and supply pins
 # The writer gives the area of the cells inside, while the chip places and counts the outline.
@@ -33,8 +36,9 @@ write_timing_model -library_name ${design_top}_$corner $lib_file
 set die [[ord::get_db_block] getDieArea]
 set outline_um2 [format %.3f [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]]}]]
 set leakage_pw [format %.0f [expr {[lindex [sta::design_power [sta::find_scene $corner]] 2] * 1e12}]]
+set mode_text [dict get {func "function mode (scan_en low)" shift "shift mode (scan_en free, clk at 10 ns)"} $mode]
 set note "$design_top at the $corner corner, from the routed layout and its extracted parasitics\
-  in function mode (scan_en low). Input constraints hold at the slew of the BUFx2 that the port\
+  in $mode_text. Input constraints hold at the slew of the BUFx2 that the port\
   budgets assume, the clock at an ideal edge. Arcs carry no on-chip-variation derate. Leakage is\
   the layout's, and no dynamic power is given. Arcs and leakage of the register files rest on\
   their typical-only views and placeholder power, and are estimates."

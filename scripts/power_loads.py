@@ -21,9 +21,11 @@ MIN_ANNOTATED_PCT = 99.0
 MAX_UNPARASITIC_PCT = 1.0
 SIM_SEED = 1
 
-# Every run keeps the last beat on the input data lines between beats, as the
-# deblocking filter does, rather than the bench's default of zeroing them.
-BENCH_PLUSARGS = ["+gap=hold"]
+# The judged loads run with the bench's default activity between beats, which zeroes the
+# data lines (TDATA, TUSER and TLAST are free while TVALID is low). The held loads run the
+# full and partial loads again with +gap=hold, which keeps the last beat on those lines; their
+# share is a figure under that assumption, and no limit is judged on it.
+HELD = ["+gap=hold"]
 
 # The full-load window is the third CTU period of the workload, from the end of
 # CTU 2 to the end of CTU 3, and sets the length of the others. The partial load
@@ -42,12 +44,24 @@ LOADS = [
      "limit_pct": None, "input_rate": (0.45, 0.55)},
     {"name": "partial_2", "plusargs": ["+test=workload_ccsao_off", "+in=half"], "window": ["+power_after_ctus=2"],
      "skip_window": True, "limit_pct": None, "input_rate": (0.45, 0.55)},
+    {"name": "full_held", "plusargs": ["+test=workload"] + HELD, "window": ["+power_after_ctus=2"],
+     "limit_pct": None, "input_rate": (0.90, 1.00), "reference": "full_held"},
+    {"name": "partial_held_1", "plusargs": ["+test=workload_ccsao_off", "+in=half"] + HELD,
+     "window": ["+power_after_ctus=2"], "limit_pct": None, "input_rate": (0.45, 0.55), "reference": "full_held"},
+    {"name": "partial_held_2", "plusargs": ["+test=workload_ccsao_off", "+in=half"] + HELD,
+     "window": ["+power_after_ctus=2"], "skip_window": True, "limit_pct": None, "input_rate": (0.45, 0.55),
+     "reference": "full_held"},
 ]
-PARTIAL_HALVES = ("partial_1", "partial_2")
+# Each partial load is the mean of its two windows, judged against its full load's activity:
+# name, halves, full load, limit (None: a figure only)
+PARTIALS = [
+    ("partial", ("partial_1", "partial_2"), "full", 45.0),
+    ("partial_held", ("partial_held_1", "partial_held_2"), "full_held", None),
+]
+PARTIAL_HALVES = tuple(half for _, halves, _, _ in PARTIALS for half in halves)
 
 # Register-file power estimates of the specification, mW each, for the estimated totals
 MACRO_ESTIMATE_MW = {"fakeregfile_128x64": 1.2, "fakeregfile_64x64": 0.9, "fakeregfile_32x46": 0.6}
-PARTIAL_LIMIT_PCT = 45.0
 
 VERILOG_KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 SIM_TIMEOUT_S = 900
@@ -353,7 +367,7 @@ def vcd_span(path):
 
 
 def simulate_load(binary, out, load, window_cycles):
-    base = load["plusargs"] + BENCH_PLUSARGS + [f"+period_ns={CLOCK_PS / 1000:.3f}",
+    base = load["plusargs"] + [f"+period_ns={CLOCK_PS / 1000:.3f}",
                                                 "+verilator+rand+reset+2", f"+verilator+seed+{SIM_SEED}"]
     name = load["name"]
 
@@ -427,9 +441,20 @@ def simulate(args):
         futures = {load["name"]: pool.submit(simulate_load, binary, out, load, cycles) for load in LOADS[1:]}
         for name, future in futures.items():
             windows[name] = future.result()
+
+    # A held load must take the same window as its default twin
+    for load in LOADS:
+        twin = load["name"].replace("_held", "")
+        if twin != load["name"] and windows[load["name"]]["first_cycle"] != windows[twin]["first_cycle"]:
+            raise PowerError(f"{load['name']} starts at cycle {windows[load['name']]['first_cycle']}, "
+                             f"{twin} at {windows[twin]['first_cycle']}")
     with open(summary, "w") as handle:
         json.dump({"netlist": os.path.abspath(args.netlist), "window_cycles": cycles,
-                   "clock_ps": CLOCK_PS, "bench_plusargs": BENCH_PLUSARGS, "loads": windows}, handle, indent=1)
+                   "clock_ps": CLOCK_PS, "load_plusargs": load_plusargs(), "loads": windows}, handle, indent=1)
+
+
+def load_plusargs():
+    return {load["name"]: " ".join(load["plusargs"]) for load in LOADS}
 
 
 # Power analysis
@@ -555,9 +580,9 @@ def analyze(args):
         raise PowerError(f"the activity was simulated on {windows['netlist']}, not on {args.netlist}")
     if windows["clock_ps"] != CLOCK_PS:
         raise PowerError("the activity was simulated at another clock period")
-    if windows.get("bench_plusargs") != BENCH_PLUSARGS:
-        raise PowerError(f"the activity was simulated with bench options {windows.get('bench_plusargs')}, "
-                         f"not {BENCH_PLUSARGS}")
+    if windows.get("load_plusargs") != load_plusargs():
+        raise PowerError(f"the activity was simulated with bench options {windows.get('load_plusargs')}, "
+                         f"not {load_plusargs()}")
     if os.path.getmtime(args.netlist) > os.path.getmtime(summary):
         raise PowerError(f"{args.netlist} is newer than its simulated activity")
 
@@ -571,8 +596,10 @@ def analyze(args):
 
     overrides = dict(item.split("=", 1) for item in args.activity)
     requested = args.loads.split(",") if args.loads else []
-    if "partial" in requested:
-        requested += PARTIAL_HALVES
+    for name, halves, full_name, _ in PARTIALS:
+        if name in requested:
+            requested += list(halves) + [full_name]
+    requested += [load.get("reference", "full") for load in LOADS if load["name"] in requested]
     names = [load["name"] for load in LOADS if not requested or load["name"] in requested]
     out = os.path.splitext(args.report)[0] + "_sta"
     os.makedirs(out, exist_ok=True)
@@ -618,7 +645,12 @@ def report(args, windows, wires, results):
         if name not in results:
             continue
         result = results[name]
-        share = 100.0 * result["power_mw"]["total"] / full["power_mw"]["total"] if full["power_mw"]["total"] > 0 else None
+        reference = results.get(load.get("reference", "full"))
+        if reference is None:
+            failures.append(f"{name} share: its full load {load.get('reference', 'full')} was not analysed")
+            continue
+        share = 100.0 * result["power_mw"]["total"] / reference["power_mw"]["total"] \
+            if reference["power_mw"]["total"] > 0 else None
         result["share_pct"] = share
         annotated_pct = 100.0 * result["annotated"] / result["pins"] if result["pins"] else 0.0
         result["annotated_pct"] = annotated_pct
@@ -633,30 +665,39 @@ def report(args, windows, wires, results):
         elif load["limit_pct"] is not None and share > load["limit_pct"]:
             failures.append(f"{name} share: {share:.1f}% of full load, over the {load['limit_pct']:.0f}% limit")
         power = result["power_mw"]
-        rows.append(f"{name:<9} {power['internal']:>9.3f} {power['switching']:>10.3f} {power['leakage']:>8.4f} "
+        rows.append(f"{name:<14} {power['internal']:>9.3f} {power['switching']:>10.3f} {power['leakage']:>8.4f} "
                     f"{power['total']:>8.3f} {share if share is not None else float('nan'):>7.1f}")
 
     # Partial load: the mean of the two windows of its CTU period
-    if all(name in results for name in PARTIAL_HALVES):
-        halves = [results[name] for name in PARTIAL_HALVES]
+    for partial, halves, full_name, limit in PARTIALS:
+        if not any(name in results for name in halves):
+            continue
+        if not all(name in results for name in halves):
+            failures.append(f"{partial} share: only one of its two windows was analysed")
+            continue
+        reference = results.get(full_name)
+        if reference is None:
+            failures.append(f"{partial} share: its full load {full_name} was not analysed")
+            continue
+        windows_of = [results[name] for name in halves]
         mean = {
-            "power_mw": {kind: sum(half["power_mw"][kind] for half in halves) / 2 for kind in halves[0]["power_mw"]},
-            "classes_mw": {kind: sum(half["classes_mw"][kind] for half in halves) / 2
-                           for kind in halves[0]["classes_mw"]},
-            "macro_mw": sum(half["macro_mw"] for half in halves) / 2,
+            "power_mw": {kind: sum(half["power_mw"][kind] for half in windows_of) / 2
+                         for kind in windows_of[0]["power_mw"]},
+            "classes_mw": {kind: sum(half["classes_mw"][kind] for half in windows_of) / 2
+                           for kind in windows_of[0]["classes_mw"]},
+            "macro_mw": sum(half["macro_mw"] for half in windows_of) / 2,
         }
-        share = 100.0 * mean["power_mw"]["total"] / full["power_mw"]["total"] if full["power_mw"]["total"] > 0 else None
+        share = 100.0 * mean["power_mw"]["total"] / reference["power_mw"]["total"] \
+            if reference["power_mw"]["total"] > 0 else None
         mean["share_pct"] = share
         if share is None:
-            failures.append("partial share: full-load power is zero")
-        elif share > PARTIAL_LIMIT_PCT:
-            failures.append(f"partial share: {share:.1f}% of full load, over the {PARTIAL_LIMIT_PCT:.0f}% limit")
+            failures.append(f"{partial} share: full-load power is zero")
+        elif limit is not None and share > limit:
+            failures.append(f"{partial} share: {share:.1f}% of full load, over the {limit:.0f}% limit")
         power = mean["power_mw"]
-        rows.append(f"{'partial':<9} {power['internal']:>9.3f} {power['switching']:>10.3f} {power['leakage']:>8.4f} "
+        rows.append(f"{partial:<14} {power['internal']:>9.3f} {power['switching']:>10.3f} {power['leakage']:>8.4f} "
                     f"{power['total']:>8.3f} {share if share is not None else float('nan'):>7.1f}")
-        results["partial"] = mean
-    elif any(name in results for name in PARTIAL_HALVES):
-        failures.append("partial share: only one of its two windows was analysed")
+        results[partial] = mean
 
     period_ns = CLOCK_PS / 1000
     cycles = windows["window_cycles"]
@@ -670,17 +711,19 @@ def report(args, windows, wires, results):
         f"Clock    {'propagated through the clock tree' if wires['kind'] == 'spef' else 'ideal (no routed clock tree)'}",
         f"Window   {cycles} cycles ({cycles * period_ns / 1000:.3f} us) of each run, "
         f"activity from the bench on this netlist",
-        f"Input    the data lines keep the last beat between beats ({' '.join(BENCH_PLUSARGS)})",
+        "Input    the bench's default activity between beats, which zeroes TDATA, TUSER and TLAST;",
+        f"         the *_held loads keep the last beat on them instead ({' '.join(HELD)}), and the",
+        "         partial_held share, against full_held, is a figure under that assumption only",
         "",
         "The register-file macros are left out. Their Liberty views hold placeholder power tables, and",
         "the power-grid figures for them are estimates, so any total that adds them is an estimate too.",
         "The tables up to the last one leave them out.",
         "",
-        "Load       Internal  Switching  Leakage    Total   Share",
-        "                mW         mW       mW       mW       %",
+        "Load            Internal  Switching  Leakage    Total   Share",
+        "                     mW         mW       mW       mW       %",
     ] + rows + [
         "",
-        "Load      Run                                First cycle  Input beats  Output beats  Annotated pins",
+        "Load           Run                                          First cycle  Input beats  Output beats  Annotated pins",
     ]
     for load in LOADS:
         name = load["name"]
@@ -689,14 +732,14 @@ def report(args, windows, wires, results):
         info = windows["loads"][name]
         result = results[name]
         source = "" if result["vcd"] == info["vcd"] else f"  (activity from {result['vcd']})"
-        lines.append(f"{name:<9} {info['plusargs']:<34} {info['first_cycle']:>11} {info['input_beats']:>12} "
+        lines.append(f"{name:<14} {info['plusargs']:<44} {info['first_cycle']:>11} {info['input_beats']:>12} "
                      f"{info['output_beats']:>13}  {result['annotated']}/{result['pins']} "
                      f"({result['annotated_pct']:.1f}%){source}")
     names = [load["name"] for load in LOADS if load["name"] in results]
-    names += ["partial"] if "partial" in results else []
-    lines += ["", "Power by cell class, mW" + " " * 17 + "".join(f"{name:>10}" for name in names)]
+    names += [partial for partial, _, _, _ in PARTIALS if partial in results]
+    lines += ["", "Power by cell class, mW" + " " * 17 + "".join(f"{name:>15}" for name in names)]
     for class_name, _ in CELL_CLASSES:
-        lines.append(f"{class_name:<40}" + "".join(f"{results[name]['classes_mw'][class_name]:>10.3f}"
+        lines.append(f"{class_name:<40}" + "".join(f"{results[name]['classes_mw'][class_name]:>15.3f}"
                                                    for name in names))
     lines += ["", "Register files from their placeholder tables, not counted: " + ", ".join(
         f"{name} {results[name]['macro_mw']:.2f} mW" for name in names) + "."]
@@ -704,23 +747,25 @@ def report(args, windows, wires, results):
     # Estimated totals with the register files at the specification's estimates
     macros = count_macros(args.netlist)
     macro_mw = sum(MACRO_ESTIMATE_MW[master] * count for master, count in macros.items())
-    full_estimate = full["power_mw"]["total"] + macro_mw
     lines += ["", "Estimates with the register files added (" + ", ".join(
         f"{count} {master} at {MACRO_ESTIMATE_MW[master]:.1f} mW" for master, count in sorted(macros.items()))
         + f", {macro_mw:.1f} mW in all):", "",
-        "Load      Total (estimate)  Share (estimate)",
-        "                       mW                 %"]
-    for name in [load["name"] for load in LOADS if load["name"] not in PARTIAL_HALVES] + ["partial"]:
-        if name in results:
+        "Load           Total (estimate)  Share (estimate)",
+        "                            mW                 %"]
+    references = {load["name"]: load.get("reference", "full") for load in LOADS}
+    references.update({partial: full_name for partial, _, full_name, _ in PARTIALS})
+    for name in [load["name"] for load in LOADS if load["name"] not in PARTIAL_HALVES] + [p for p, _, _, _ in PARTIALS]:
+        if name in results and references[name] in results:
             total = results[name]["power_mw"]["total"] + macro_mw
             results[name]["estimate_mw"] = total
-            lines.append(f"{name:<9} {total:>16.3f} {100.0 * total / full_estimate:>17.1f}")
+            full_estimate = results[references[name]]["power_mw"]["total"] + macro_mw
+            lines.append(f"{name:<14} {total:>16.3f} {100.0 * total / full_estimate:>17.1f}")
     lines += ["", "The full-load window is one CTU period of the workload in steady state, from the end of CTU 2",
               "to the end of CTU 3. The partial load sends the same pictures with CCSAO off at half rate. Its",
               "CTU period is two windows long: partial_1 starts at the end of CTU 2 and partial_2 follows it,",
               "and the partial load is their mean. The idle window starts at cycle 1000 of its run, after",
-              "reset and the post-reset clear.", ""]
-    limits = [(load["name"], load["limit_pct"]) for load in LOADS] + [("partial", PARTIAL_LIMIT_PCT)]
+              "reset and the post-reset clear. The held loads take the same windows.", ""]
+    limits = [(load["name"], load["limit_pct"]) for load in LOADS] + [(p, limit) for p, _, _, limit in PARTIALS]
     for name, limit in limits:
         share = results.get(name, {}).get("share_pct")
         if limit is not None and share is not None and share <= limit:

@@ -10,6 +10,13 @@ import sys
 
 CORNERS = ("slow", "fast", "typical")
 MODES = ("func", "shift")
+# scan_en is held at 0 in the function mode and timed at the shift clock in the shift mode.
+SCAN_EN_TIMED = {"func": False, "shift": True}
+
+
+def liberty_name(top, mode, corner):
+    """The function mode's views keep the plain corner names."""
+    return f"{top}_{corner}.lib" if mode == "func" else f"{top}_{mode}_{corner}.lib"
 SCRIPT_DIR = os.path.dirname(os.path.abspath(__file__))
 
 # Tolerances (ps)
@@ -503,62 +510,67 @@ def check_spef(results, views, top):
 
 
 def check_liberty(results, views, top, netlist_ports, layout):
-    cells = {}
-    for corner in CORNERS:
-        path = os.path.join(views, f"{top}_{corner}.lib")
-        try:
-            library = parse_liberty(read_text(path))
-        except (OSError, ParseError) as error:
-            results.record(False, f"liberty {corner}", f"{path}: {error}")
-            continue
-        comment, attributes, pins, pg_pins = liberty_cell(library, top)
-        faults = []
-        if not comment or "estimate" not in comment:
-            faults.append("no note on the register files' estimates")
-        die = layout["die"]
-        outline = (die[2] - die[0]) * (die[3] - die[1]) / layout["units"] ** 2
-        try:
-            area = float(attributes.get("area", "nan"))
-            leakage = float(attributes.get("cell_leakage_power", "nan"))
-        except ValueError:
-            area = leakage = float("nan")
-        if not abs(area - outline) < 0.001:
-            faults.append(f"area {area}, outline {outline:.3f} um2")
-        if not leakage > 0:
-            faults.append("no leakage")
-        directions = {name: direction for name, (direction, _) in pins.items()}
-        if directions != netlist_ports:
-            differ = sorted(set(directions.items()) ^ set(netlist_ports.items()))
-            faults.append(f"pins differ from the netlist's ports: {differ[:4]}")
-        if sorted(pg_pins) != ["VDD", "VSS"]:
-            faults.append(f"supply pins {sorted(pg_pins)}")
-        timed = 0
-        for name, (direction, arcs) in pins.items():
-            kinds = {kind for kind, related in arcs if related in ("clk", "")}
-            if name == "clk":
-                need = {"min_clock_tree_path", "max_clock_tree_path"}
-            elif name == "scan_en":
-                need = set()
-            elif direction == "input":
-                need = {"setup_rising", "hold_rising"}
-            else:
-                need = {"rising_edge"}
-            if not need <= kinds:
-                faults.append(f"{name} lacks {', '.join(sorted(need - kinds))}")
-            elif need:
-                timed += 1
-        cells[corner] = pins
-        results.record(not faults, f"liberty {corner}", f"{len(pins)} pins, {timed} with their clock arcs, "
-                       f"supply as pg_pins, area {area} um2, leakage {leakage * 1e-9:.3f} mW, estimate note"
-                       if not faults else "; ".join(faults[:6]))
-    return cells
+    for mode in MODES:
+        for corner in CORNERS:
+            check_liberty_view(results, views, top, netlist_ports, layout, mode, corner)
 
 
-def wrapper_ports(ports):
-    """Register instance and the wrapper's pin on the port net, for every port but clk and scan_en."""
+def check_liberty_view(results, views, top, netlist_ports, layout, mode, corner):
+    label = f"liberty {corner}" if mode == "func" else f"liberty {mode} {corner}"
+    path = os.path.join(views, liberty_name(top, mode, corner))
+    try:
+        library = parse_liberty(read_text(path))
+    except (OSError, ParseError) as error:
+        results.record(False, label, f"{path}: {error}")
+        return
+    comment, attributes, pins, pg_pins = liberty_cell(library, top)
+    faults = []
+    if not comment or "estimate" not in comment:
+        faults.append("no note on the register files' estimates")
+    if not comment or f"in {'function' if mode == 'func' else mode} mode" not in comment:
+        faults.append(f"the note does not name the {mode} mode")
+    die = layout["die"]
+    outline = (die[2] - die[0]) * (die[3] - die[1]) / layout["units"] ** 2
+    try:
+        area = float(attributes.get("area", "nan"))
+        leakage = float(attributes.get("cell_leakage_power", "nan"))
+    except ValueError:
+        area = leakage = float("nan")
+    if not abs(area - outline) < 0.001:
+        faults.append(f"area {area}, outline {outline:.3f} um2")
+    if not leakage > 0:
+        faults.append("no leakage")
+    directions = {name: direction for name, (direction, _) in pins.items()}
+    if directions != netlist_ports:
+        differ = sorted(set(directions.items()) ^ set(netlist_ports.items()))
+        faults.append(f"pins differ from the netlist's ports: {differ[:4]}")
+    if sorted(pg_pins) != ["VDD", "VSS"]:
+        faults.append(f"supply pins {sorted(pg_pins)}")
+    timed = 0
+    for name, (direction, arcs) in pins.items():
+        kinds = {kind for kind, related in arcs if related in ("clk", "")}
+        if name == "clk":
+            need = {"min_clock_tree_path", "max_clock_tree_path"}
+        elif name == "scan_en" and not SCAN_EN_TIMED[mode]:
+            need = set()
+        elif direction == "input":
+            need = {"setup_rising", "hold_rising"}
+        else:
+            need = {"rising_edge"}
+        if not need <= kinds:
+            faults.append(f"{name} lacks {', '.join(sorted(need - kinds))}")
+        elif need:
+            timed += 1
+    results.record(not faults, label, f"{len(pins)} pins, {timed} with their clock arcs, "
+                   f"supply as pg_pins, area {area} um2, leakage {leakage * 1e-9:.3f} mW, estimate note"
+                   if not faults else "; ".join(faults[:6]))
+
+
+def wrapper_ports(ports, mode):
+    """Register instance and the wrapper's pin on the port net, for every port but clk, and scan_en where it is held."""
     registers = {}
     for index, (name, direction) in enumerate(sorted(ports.items())):
-        if name in ("clk", "scan_en"):
+        if name == "clk" or (name == "scan_en" and not SCAN_EN_TIMED[mode]):
             continue
         if direction == "input":
             registers[name] = (direction, f"wrapper_launch_{index}", f"wrapper_launch_{index}_drive:Y")
@@ -579,11 +591,12 @@ def register_line(instance, direction, net):
     return f" DFFHQNx1_ASAP7_75t_L {instance} (.CLK(register_clk), .D({net}), .QN());"
 
 
-def write_wrappers(folder, top, ports, netlist_text):
+def write_wrappers(folder, top, ports, netlist_text, mode):
     """The block as a Liberty cell in a top with the port registers, and the same flattened into the block's netlist."""
-    registers = wrapper_ports(ports)
-    lines = [f"module {top}_wrapper (clk, register_clk, scan_en, data);", " input clk;", " input register_clk;",
-             " input scan_en;", " input data;"]
+    registers = wrapper_ports(ports, mode)
+    free = ["clk", "register_clk", "data"] + ([] if "scan_en" in registers else ["scan_en"])
+    header_ports = ", ".join(["clk", "register_clk"] + ([] if "scan_en" in registers else ["scan_en"]) + ["data"])
+    lines = [f"module {top}_wrapper ({header_ports});"] + [f" input {name};" for name in free]
     buses = {}
     for name, (direction, instance, _) in sorted(registers.items()):
         net = f"{instance}_net"
@@ -594,7 +607,7 @@ def write_wrappers(folder, top, ports, netlist_text):
             buses.setdefault(bit.group(1), {})[int(bit.group(2))] = net
         else:
             buses[name] = net
-    connections = [".clk(clk)", ".scan_en(scan_en)"]
+    connections = [".clk(clk)"] + ([] if "scan_en" in registers else [".scan_en(scan_en)"])
     for bus, nets in sorted(buses.items()):
         if isinstance(nets, str):
             connections.append(f".{bus}({nets})")
@@ -602,26 +615,26 @@ def write_wrappers(folder, top, ports, netlist_text):
             connections.append(f".{bus}({{{', '.join(nets[bit] for bit in sorted(nets, reverse=True))}}})")
     lines.append(f" {top} block ({', '.join(connections)});")
     lines.append("endmodule")
-    hierarchical = os.path.join(folder, f"{top}_wrapper.v")
+    hierarchical = os.path.join(folder, f"{top}_wrapper_{mode}.v")
     with open(hierarchical, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
     header = re.compile(rf"module\s+{re.escape(top)}\s*\(.*?\);", re.S)
     if not header.search(netlist_text):
         raise ParseError(1, f"no module {top} header")
-    flat = header.sub(f"module {top}_wrapper (clk, register_clk, scan_en, data);\n input register_clk;\n input data;",
+    flat = header.sub(f"module {top}_wrapper ({header_ports});\n input register_clk;\n input data;",
                       netlist_text, count=1)
     flat = re.sub(r"^(\s*)(input|output)(\s+(?:\[\d+:\d+\]\s+)?)(\w+);",
-                  lambda match: match.group(0) if match.group(4) in ("clk", "scan_en", "register_clk", "data")
+                  lambda match: match.group(0) if match.group(4) in free
                   else f"{match.group(1)}wire{match.group(3)}{match.group(4)};", flat, flags=re.M)
     extra = [register_line(instance, direction, name) for name, (direction, instance, _) in sorted(registers.items())]
     position = flat.rindex("endmodule")
     flat = flat[:position] + "\n".join(extra) + "\n" + flat[position:]
-    flat_path = os.path.join(folder, f"{top}_wrapper_flat.v")
+    flat_path = os.path.join(folder, f"{top}_wrapper_{mode}_flat.v")
     with open(flat_path, "w") as handle:
         handle.write(flat)
 
-    map_file = os.path.join(folder, "wrapper_ports.txt")
+    map_file = os.path.join(folder, f"wrapper_ports_{mode}.txt")
     with open(map_file, "w") as handle:
         handle.write("\n".join(f"{{{name}}} {direction} {instance}"
                                for name, (direction, instance, _) in sorted(registers.items())) + "\n")
@@ -752,24 +765,32 @@ def check_timing(results, args, top):
 
 
 def check_wrapper(results, args, top, ports):
+    for mode in args.modes:
+        check_wrapper_mode(results, args, top, ports, mode)
+
+
+def check_wrapper_mode(results, args, top, ports, mode):
     netlist_text = read_text(os.path.join(args.views, f"{top}.v"))
-    hierarchical, flat, map_file, registers = write_wrappers(args.out, top, ports, netlist_text)
-    period = re.search(r"^create_clock -name clk -period ([0-9.]+)", read_text(os.path.join(args.views, f"{top}_func.sdc")), re.M)
+    hierarchical, flat, map_file, registers = write_wrappers(args.out, top, ports, netlist_text, mode)
+    prefix = "wrapper" if mode == "func" else f"wrapper {mode}"
+    period = re.search(r"^create_clock -name clk -period ([0-9.]+)", read_text(os.path.join(args.views, f"{top}_{mode}.sdc")), re.M)
     if not period:
-        results.record(False, "wrapper", f"no clk period in {top}_func.sdc")
+        results.record(False, prefix, f"no clk period in {top}_{mode}.sdc")
         return
     for corner in args.corners:
-        spef = os.path.join(args.out, f"wrapper_{corner}.spef")
+        spef = os.path.join(args.out, f"wrapper_{mode}_{corner}.spef")
         handed = rewrite_spef(os.path.join(args.views, f"{top}_{corner}.spef"), spef, registers)
         if handed != len(registers):
-            results.record(False, f"wrapper {corner}", f"{handed} of {len(registers)} port nodes found in the SPEF")
+            results.record(False, f"{prefix} {corner}", f"{handed} of {len(registers)} port nodes found in the SPEF")
             continue
         figures = {}
+        liberty_path = os.path.join(args.views, liberty_name(top, mode, corner))
         for step, extra in (("wrapper_netlist", {"WRAPPER_FLAT": flat, "WRAPPER_SPEF": spef}),
-                            ("wrapper_liberty", {"WRAPPER_NETLIST": hierarchical})):
-            lines = run_sta(results, args, f"wrapper {corner} {step.split('_')[1]}",
-                            dict(extra, VIEWS_STEP=step, CORNER=corner, WRAPPER_MAP=map_file, WRAPPER_PERIOD=period.group(1)),
-                            os.path.join(args.out, f"{step}_{corner}.txt"))
+                            ("wrapper_liberty", {"WRAPPER_NETLIST": hierarchical, "WRAPPER_LIBERTY": liberty_path})):
+            lines = run_sta(results, args, f"{prefix} {corner} {step.split('_')[1]}",
+                            dict(extra, VIEWS_STEP=step, CORNER=corner, WRAPPER_MAP=map_file, WRAPPER_PERIOD=period.group(1),
+                                 WRAPPER_MODE=mode),
+                            os.path.join(args.out, f"{step}_{mode}_{corner}.txt"))
             if lines is None:
                 break
             figures[step] = {line.split()[3]: line.split()[4:7] for line in lines if line.startswith("port ")}
@@ -798,7 +819,7 @@ def check_wrapper(results, args, top, ports):
                     beyond.append(f"{name} {side} {delta:+.2f}")
         worst = [min((float(value[index]) for value in liberty.values() if value[index] != "none"), default=None)
                  for index in (0, 1)]
-        results.record(not beyond and timed == len(registers), f"wrapper {corner}",
+        results.record(not beyond and timed == len(registers), f"{prefix} {corner}",
                        f"{timed} of {len(registers)} port registers timed through the Liberty view and the netlist; "
                        f"setup within {largest['setup']:.2f} ps, hold within {largest['hold']:.2f} ps once the outputs' "
                        f"late clock-to-output (up to {late_output:.2f} ps) is allowed for; "
@@ -823,7 +844,8 @@ def main():
     results = Results()
 
     names = [f"{top}.v", f"{top}_physical.v", f"{top}.lef", f"{top}.spef", f"{top}_layout.txt"]
-    names += [f"{top}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+    names += [f"{top}_{corner}.spef" for corner in CORNERS]
+    names += [liberty_name(top, mode, corner) for mode in MODES for corner in CORNERS]
     names += [f"{top}_{mode}{kind}" for mode in MODES for kind in (".sdc", "_timing.txt")]
     missing = [name for name in names if not os.path.isfile(os.path.join(args.views, name))]
     results.record(not missing, "files", f"{len(names)} in {args.views}" if not missing

@@ -64,7 +64,9 @@ proc unannotated_drivers {skip} {
 proc wrapper_constraints {} {
   create_clock -name clk -period $::env(WRAPPER_PERIOD) [get_ports {clk register_clk}]
   set_propagated_clock [all_clocks]
-  set_case_analysis 0 [get_ports scan_en]
+  if {$::env(WRAPPER_MODE) eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 }
 
 switch $step {
@@ -98,7 +100,7 @@ switch $step {
     report_ports $report $step $corner $::env(WRAPPER_MAP)
   }
   wrapper_liberty {
-    read_liberty $views_dir/${design_top}_$corner.lib
+    read_liberty $::env(WRAPPER_LIBERTY)
     read_verilog $::env(WRAPPER_NETLIST)
     link_design ${design_top}_wrapper
     wrapper_constraints

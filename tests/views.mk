@@ -21,7 +21,8 @@ views-check:
 	@$(PYTHON) $(VIEWS_SCRIPT) $(VIEWS_ARGS) --views $(VIEWS_DIR) --out $(VIEWS_CHECK)
 
 # The check must reject an abstract without its supply pins or with a statement it does not know,
-# an SDC with one budget changed or with a sourced file, and a missing Liberty view.
+# an SDC with one budget changed or with a sourced file, the function mode's Liberty view in
+# place of the shift mode's, and a missing Liberty view.
 views-check-selftest:
 	@mkdir -p $(VIEWS_SELFTEST)
 	@$(call views_copy,$(VIEWS_SELFTEST)/no_supply)
@@ -66,6 +67,15 @@ views-check-selftest:
 	@grep -q "^FAIL sdc shift: line 1: unparsed command source" $(VIEWS_SELFTEST)/sourced.log || \
 	  { echo "[views] the check failed without naming the sourced file"; tail -n 20 $(VIEWS_SELFTEST)/sourced.log; exit 1; }
 	@echo "[views] the check rejects an SDC that sources a file"
+	@$(call views_copy,$(VIEWS_SELFTEST)/func_as_shift)
+	@rm $(VIEWS_SELFTEST)/func_as_shift/$(RTL_TOP)_shift_slow.lib
+	@cp $(VIEWS_DIR)/$(RTL_TOP)_slow.lib $(VIEWS_SELFTEST)/func_as_shift/$(RTL_TOP)_shift_slow.lib
+	@if $(PYTHON) $(VIEWS_SCRIPT) $(VIEWS_ARGS) --skip-timing --views $(VIEWS_SELFTEST)/func_as_shift \
+	  --out $(VIEWS_SELFTEST)/func_as_shift.out > $(VIEWS_SELFTEST)/func_as_shift.log 2>&1; then \
+	  echo "[views] the check passed the function mode's view as the shift mode's"; exit 1; fi
+	@grep -q "^FAIL liberty shift slow: .*scan_en lacks hold_rising, setup_rising" $(VIEWS_SELFTEST)/func_as_shift.log || \
+	  { echo "[views] the check failed without naming scan_en's arcs"; tail -n 20 $(VIEWS_SELFTEST)/func_as_shift.log; exit 1; }
+	@echo "[views] the check rejects the function mode's view given as the shift mode's"
 	@$(call views_copy,$(VIEWS_SELFTEST)/missing)
 	@rm $(VIEWS_SELFTEST)/missing/$(RTL_TOP)_typical.lib
 	@if $(PYTHON) $(VIEWS_SCRIPT) $(VIEWS_ARGS) --views $(VIEWS_SELFTEST)/missing \
