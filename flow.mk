@@ -131,10 +131,12 @@ $(SAO_FINAL)/$(RTL_TOP).gds: $(SAO_STAMP_DIR)/gds.sha | $(SAO_FINAL)/$(RTL_TOP).
 # Views for chip integration: Liberty by mode and corner, constraints by mode with the database's
 # slack, the netlist with physical cells and the parasitics by corner. The Liberty views take
 # their input slews from their mode's session. The function mode's views keep the plain names.
-$(SAO_FINAL)/$(RTL_TOP)_shift_%.lib: $(SAO_STAMP_DIR)/views.sha $(SAO_FINAL)/$(RTL_TOP)_shift.sdc | $(SAO_FINAL)/$(RTL_TOP).odb
+$(foreach corner,$(SAO_VIEW_CORNERS),$(SAO_FINAL)/$(RTL_TOP)_shift_$(corner).lib): \
+  $(SAO_FINAL)/$(RTL_TOP)_shift_%.lib: $(SAO_STAMP_DIR)/views.sha $(SAO_FINAL)/$(RTL_TOP)_shift.sdc | $(SAO_FINAL)/$(RTL_TOP).odb
 	$(call sao_run,views_shift_$*,MODE=shift CORNER=$* $(OPENROAD) -no_init -exit flow/views.tcl)
 
-$(SAO_FINAL)/$(RTL_TOP)_%.lib: $(SAO_STAMP_DIR)/views.sha $(SAO_FINAL)/$(RTL_TOP)_func.sdc | $(SAO_FINAL)/$(RTL_TOP).odb
+$(foreach corner,$(SAO_VIEW_CORNERS),$(SAO_FINAL)/$(RTL_TOP)_$(corner).lib): \
+  $(SAO_FINAL)/$(RTL_TOP)_%.lib: $(SAO_STAMP_DIR)/views.sha $(SAO_FINAL)/$(RTL_TOP)_func.sdc | $(SAO_FINAL)/$(RTL_TOP).odb
 	$(call sao_run,views_$*,MODE=func CORNER=$* $(OPENROAD) -no_init -exit flow/views.tcl)
 
 $(SAO_FINAL)/$(RTL_TOP)_%.sdc: $(SAO_STAMP_DIR)/views.sha | $(SAO_FINAL)/$(RTL_TOP).odb
