@@ -90,8 +90,8 @@ tree should deliver ``clk`` to the pin so that the block's registers see
 the latency that the Liberty view states, since the port budgets count
 from there.
 
-Clock arrival at the block's clock pins, from run16, the release run of
-1.2 (``make metrics`` on the final layout and its extraction).
+Clock arrival at the block's clock pins, from run17, the release run of
+1.3 (``make metrics`` on the final layout and its extraction).
 
 ================  ==================  ========  ====================
 Corner            Flops               Skew      Register files
@@ -105,9 +105,12 @@ port path lies within 27.7 ps of the mean arrival over the registers, which
 the port budgets count from (the limit is 47.15 ps). The Liberty views
 carry the clock's insertion inside their port arcs, timed from the ``clk``
 pin with an ideal edge, so the chip's tree sees the block as a set of arcs
-from its own clock pin. run16 leaves +7.9 ps of hold at FF and +8.8 ps at
-SS inside the block in both modes (setup +17.1 ps at SS), which is the
-margin the chip's flat timing has to keep. The thinnest hold path at FF
+from its own clock pin. run17 leaves +7.9 ps of hold at FF and +8.8 ps at
+SS inside the block in both modes, which is the margin the chip's flat
+timing has to keep. Setup at SS is +17.1 ps, an estimate, since the worst
+path starts at a register file's read arc (239.8 ps, its typical-only view
+of 218 ps times the 1.10 derate). That loop closes as long as the read takes
+at most 256.9 ps at SS, 1.18 times the typical view. The thinnest hold path at FF
 runs from ``u_decision.u_ccsao_select.cb_cost[27]`` to the record buffer.
 Release 1.1 left +1.1 ps and 1.0 +4.3 ps. No run of this project has timed
 the block flat inside a chip, so how much of that margin flat timing leaves
@@ -152,7 +155,7 @@ nets alternating at a pitch of 6.48 µm across the whole block. The top must
 connect its grid to every strap it crosses, with enough bumps or straps
 that its own drop leaves room for the block's.
 
-The block's static drop in run16 is 1.60% of the supply on VSS and 1.04%
+The block's static drop in run17 is 1.60% of the supply on VSS and 1.04%
 on VDD, at TT with the register-file estimates and with ideal supplies on
 every M9 pin shape, so the top has about 1.4% of the 3% limit for its own
 grid and bumps.
@@ -160,16 +163,24 @@ grid and bumps.
 Power
 -----
 
-Standard-cell power at TT from the testbench's own activity on run16's
-final netlist and extraction:
+Standard-cell power at TT from the testbench's own activity on run17's
+final netlist and extraction. The testbench drives ``s_axis_tdata``,
+``s_axis_tuser`` and ``s_axis_tlast`` to zero between beats by default. The
+held-lines row assumes instead that the deblocking filter keeps the last
+beat on them, which AXI4-Stream does not require.
 
-============  ===========  =====================================
-Load          Cells only   With register files (estimate)
-============  ===========  =====================================
-full          12.28 mW     20.38 mW
-idle          0.79 mW      8.89 mW
-partial       5.49 mW      13.59 mW
-============  ===========  =====================================
+=======================  ===========  =====================================
+Load                     Cells only   With register files (estimate)
+=======================  ===========  =====================================
+full                     12.28 mW     20.38 mW
+idle                     0.79 mW      8.89 mW
+partial                  5.58 mW      13.68 mW
+partial, lines held      5.49 mW      13.59 mW
+=======================  ===========  =====================================
+
+The partial load is 45.4% of full load with the lines zeroed, over the
+specification's 45%, and 44.7% with them held. The difference comes from
+the hold cells and input buffers on the 66 data, user and last lines.
 
 The register files are added at their estimated 1.2, 0.9 and 0.6 mW each
 (8.1 mW for the eight), since their views carry placeholder power.

@@ -63,6 +63,7 @@ gt10g        903ceee  global route        -4.26   -4.26   +10.02   0         -  
 gt10h        2a4e2be  clock tree          -       -       -        -         -    -
 gt10i        1c15d2c  global route        -5.60   -5.60   +10.04   0         -    9,945
 run16        903ceee  GDS, sign-off       +17.1   0       +7.9     0         0    9,849
+run17        834c64f  GDS, sign-off       +17.1   0       +7.9     0         0    9,849
 ===========  =======  ==================  ======  ======  =======  ========  ===  ========
 
 run2, run5, run6 and run7 figures are the sign-off command's (extracted,
@@ -116,6 +117,10 @@ named in the trial's clone (``run16.rst``), and gt10h was stopped once its tree 
 was for. gt10i is on the branch ``gt10i`` and not in 1.2. run16 is the
 release run of 1.2 from an empty build folder; the command failed it only
 on the two pending rows that nothing failed under, and the release run of
-commit 6d23922 on its build folder passed (``run16.rst``). Records: ``synthesis.rst`` (synth-n4 and the
+commit 6d23922 on its build folder passed (``run16.rst``). run17 is the
+release run of 1.3 from an empty build folder, with the flow of 834c64f and
+the views and checks of 7d7f50d; it gave run16's layout, and ``make power``
+missed the partial-load share with the testbench's default activity
+(``run17.rst``). Records: ``synthesis.rst`` (synth-n4 and the
 candidate count), ``early_constraints.rst`` (early-1),
 ``placement.rst`` (run1), ``mutants.rst``, ``gatesim.rst`` and ``clock_tree.rst`` (run2, run3).

@@ -8,76 +8,87 @@ CCSAO candidates and their rate-distortion costs to the entropy coder. It is
 one flat ASAP7 macro (`sao_top`) on one 1.06 GHz clock, with three CCSAO
 candidates.
 
-![Routed layout, run16 (903ceee, the release run of 1.2)](runs/sao_routed.png)
+![Routed layout, run17 (the release run of 1.3; the same layout as run16)](runs/sao_routed.png)
 
-Release 1.2 is commit 903ceee, built as run16 by one `make signoff
-NUM_CORES=8 SIGNOFF_FLAGS=--release` from a fresh clone with an empty build
-folder. Its clock tree follows the gating and is balanced at the gates. The
-command failed that run only on the two pending rows for clock-pin slew,
-since nothing failed under them any more, and every own script passed. The
-pending list was then emptied (commit 6d23922, no flow input changed), and
-`signoff run --release` of that commit on run16's build folder ended
-`SIGNOFF PASS sao: 29 passed`. The flops are clocked 322.7 to 391.9 ps after the pin at SS
-(69.2 ps of skew, against 385.1 to 540.5 ps and 155.4 ps in 1.1), hold is
-+7.9 ps at FF and +8.8 ps at SS in both modes, and full-load power is
-12.283 mW with the partial load at 44.7% (runs/run16.rst). Release 1.1
-(commit 4569aa6, run14) was the last release before it.
+Release 1.3 is commit 9f06da7. Its flow (834c64f) was built as run17 by
+`make gds NUM_CORES=8` from a fresh clone with an empty build folder, and
+its views and checks by `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`
+of 7d7f50d on the same folder. It is **not signed off**: the sign-off
+command passes (`signoff run --release` of 9f06da7 on run17's build
+folder ended `SIGNOFF PASS sao: 29 passed`), but `make power` reads the partial load
+at 45.4% of full load with the testbench's default activity, against the
+45% limit. That miss stands in `signoff/pending` with its cause.
 
-Release 1.0 is commit 2dc875e (run12, runs/run12.rst), signed off from an
-empty build folder like 1.1 and 1.2.
+The shift mode now times `scan_en` with its 3 ns budget at the 10 ns
+shift clock (setup +4.586 ns at SS, hold +9.2 ps at FF), and the shift-mode
+Liberty views carry its arcs. The layout is run16's, cell for cell, so the
+other figures equal release 1.2's. Releases 1.2 (903ceee, run16), 1.1
+(4569aa6, run14) and 1.0 (2dc875e, run12) came before it.
 
 ## Targets and results
 
-All figures of 1.2 are from run16: the sign-off command's, or those of
-`make signoff`'s own scripts on the final netlist. run16 built commit
-903ceee with `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` from an
-empty build folder. Release 1.1's figures (run14, 4569aa6) and 1.0's
-(run12, 2dc875e) stand beside them.
+All figures of 1.3 are from run17: the sign-off command's, or those of
+`make signoff`'s own scripts on the final netlist (runs/run17.rst).
+Release 1.2's figures (run16) and 1.1's (run14) stand beside them.
 
-| Target | Specification or aim | Release 1.2 (run16) | Release 1.1 (run14) | Release 1.0 (run12) |
+| Target | Specification or aim | Release 1.3 (run17) | Release 1.2 (run16) | Release 1.1 (run14) |
 |---|---|---|---|---|
-| Full-load power, TT | at most 12.938 mW (release 1.2) | 12.283 mW | 12.938 mW | 14.707 mW |
-| Idle power | at most 15% of full load | 6.4% (0.790 mW) | 6.5% (0.840 mW) | 5.9% (0.863 mW) |
-| Partial-load power | at most 45% of full load, aim 43% | 44.7% (5.494 mW) | 44.7% (5.789 mW) | 43.7% (6.426 mW) |
-| Setup at SS, with OCV and uncertainty | 943 ps; 1.2: no thinner than +12.3 ps | +17.1 ps | +18.1 ps | +12.3 ps |
-| Hold at FF and SS, both modes | at least 0; 1.2: at least +5.0 ps | +7.9 ps (FF), +8.8 ps (SS) | +1.1 ps (FF), +3.1 ps (SS) | +4.3 ps (FF) |
-| Clock-pin slew at TT | at most 60 ps; 1.2: at most 45.1 ps | 44.3 ps | 43.7 ps | 45.1 ps |
-| Latest flop clock arrival at SS | 1.2: at most 450 ps, aim 400 ps | 391.9 ps | 540.5 ps | 512 ps |
-| Skew over the flops at SS | 1.2: at most 100 ps, aim 70 ps | 69.2 ps (44.0 ps at FF) | 155.4 ps | 138 ps |
-| Register files against the flops' window | within it | 322.4 to 361.6 ps at SS against 322.7 to 391.9 (0.3 ps early); 177.6 to 199.0 at FF against 174.3 to 218.3 | 373.9 to 429.0 ps | |
-| Hold cells | 1.2: fewer than 1.1 | 1,393 | 1,692 | |
-| Port skew at SS | at most 47.15 ps; 1.2: at most 35.5 ps | 27.7 ps | 31.6 ps | 35.5 ps |
-| Static IR drop per rail | at most 3% | 1.60% (VSS), 1.04% (VDD) | 1.41%, 1.04% | 1.49%, 1.35% |
-| SLVT share | at most 28% | 13.3% of 51,057 cells | 13.4% of 51,568 | 13.4% of 52,871 |
-| Cycles per CTU, input always valid | at most 9,000 | 8,531 | 8,531 | |
-| Size | about 48,000 cells | 47,246 synthesized, 51,057 placed | 47,246, 51,568 | |
-| Utilization | 56% at the start | 55.99% at the start, 58.61% final | 55.99%, 59.04% | |
-| Flops behind clock gates | at least 90% | 98.9% (9,968 of 10,080) | 98.9% | |
+| Full-load power, TT | at most 12.938 mW (release 1.2) | 12.283 mW | 12.283 mW | 12.938 mW |
+| Idle power | at most 15% of full load | 6.4% (0.790 mW) | 6.4% (0.790 mW) | 6.5% (0.840 mW) |
+| Partial-load power, lines zeroed between beats (testbench default) | at most 45% of full load, aim 43% | **45.4% (5.577 mW), missed** | not measured | not measured |
+| Partial-load power, lines held between beats (assumed) | figure only | 44.7% (5.494 mW) | 44.7% (5.494 mW) | 44.7% (5.789 mW) |
+| Setup at SS, with OCV and uncertainty | 943 ps; no thinner than +12.3 ps | +17.1 ps (estimate: register-file arc) | +17.1 ps (estimate) | +18.1 ps |
+| `scan_en` in shift mode, 3 ns budget | setup and hold at SS and FF | setup +4.586 ns (SS), +5.276 ns (FF); hold +26.8 ps (SS), +9.2 ps (FF) | not timed | not timed |
+| Hold at FF and SS, both modes | at least 0; at least +5.0 ps | +7.9 ps (FF), +8.8 ps (SS) | +7.9 ps (FF), +8.8 ps (SS) | +1.1 ps (FF), +3.1 ps (SS) |
+| Clock-pin slew at TT | at most 60 ps; at most 45.1 ps | 44.3 ps | 44.3 ps | 43.7 ps |
+| Latest flop clock arrival at SS | at most 450 ps, aim 400 ps | 391.9 ps | 391.9 ps | 540.5 ps |
+| Skew over the flops at SS | at most 100 ps, aim 70 ps | 69.2 ps (44.0 ps at FF) | 69.2 ps | 155.4 ps |
+| Register files against the flops' window | within it | 322.4 to 361.6 ps at SS against 322.7 to 391.9 (0.3 ps early); 177.6 to 199.0 at FF against 174.3 to 218.3 | the same | 373.9 to 429.0 ps |
+| Hold cells | fewer than 1.1 | 1,393 | 1,393 | 1,692 |
+| Port skew at SS | at most 47.15 ps; at most 35.5 ps | 27.7 ps | 27.7 ps | 31.6 ps |
+| Static IR drop per rail | at most 3% | 1.60% (VSS), 1.04% (VDD) | 1.60%, 1.04% | 1.41%, 1.04% |
+| SLVT share | at most 28% | 13.3% of 51,057 cells | 13.3% | 13.4% of 51,568 |
+| Cycles per CTU, input always valid | at most 9,000 | 8,531 | 8,531 | 8,531 |
+| Size | about 48,000 cells planned | 47,246 synthesized (44,924 counted by the command, buffers and ties aside), 51,057 placed | 47,246, 51,057 | 47,246, 51,568 |
+| Utilization | 56% at the start | 55.99% at the start, 58.61% final | 55.99%, 58.61% | 55.99%, 59.04% |
+| Flops behind clock gates | at least 90% | 98.9% (9,968 of 10,080) | 98.9% | 98.9% |
 | Routing, DRC, LVS, equivalence, RTL | sign-off | pass, 0 router violations | pass | pass |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass | 100%, 99.8%; 27 of 30, 15 of 20 | |
-| Scan shift, eight chains | every chain shifts | 8 of 8, 1,260 flops each | 8 of 8, 1,260 flops each | |
-| Control outputs known after reset | four-state | pass | pass | |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass | pass | 100%, 99.8%; 27 of 30, 15 of 20 |
+| Scan shift, eight chains | every chain shifts | 8 of 8, 1,260 flops each | 8 of 8 | 8 of 8 |
+| Control outputs known after reset | four-state | pass | pass | pass |
 
 The worst setup path (SS) and hold path (FF) of the function mode, from the
-command's reports on run16, are in runs/run16_setup_path.txt and
-runs/run16_hold_path.txt.
+command's reports, are in runs/run16_setup_path.txt and
+runs/run16_hold_path.txt; run17's reports give the same paths line for
+line.
+
+The setup figure is an estimate. Its worst path starts at the clock pin of
+lane 2's CCSAO register file and ends in its bank's sum register, the
+forwarded-accumulate loop, and the register file's read arc of 239.8 ps is
+its typical-only view (218 ps) times the 1.10 derate. The loop still closes
+as long as that read takes at most 256.9 ps at SS, 1.18 times its typical
+view.
 
 Power is that of the standard cells at TT from the testbench's own
-activity on the routed netlist with its SPEF (`make power`). The register
-files have placeholder power tables and are left out of the shares.
+activity on the routed netlist with its SPEF (`make power`). The
+testbench drives TDATA, TUSER and TLAST to zero between beats by default,
+which is the judged figure. The held-lines figure assumes that the source
+keeps the last beat on those lines, which AXI4-Stream does not require.
+The register files have placeholder power tables and are left out of the
+shares.
 
-Release 1.2 keeps the RTL (3d659b0), outline and modes of 1.0 and 1.1. Its
-fine clock gates stand at the middle of their registers and drive them
-directly or through one level of leaves; the tree builder builds only the
-trunk, the shallow sinks of `clk` behind one buffer, the coarse gates' nets
-and the larger fine nets, with no dummy loads; a leaf is split when it is
-slow on the estimate or reaches a register beyond 40 µm; and the branches
+Release 1.3 keeps the RTL (3d659b0), outline, clock tree and layout of
+1.2. Its fine clock gates stand at the middle of their registers and drive
+them directly or through one level of leaves; the tree builder builds only
+the trunk, the shallow sinks of `clk` behind one buffer, the coarse gates'
+nets and the larger fine nets, with no dummy loads; a leaf is split when it
+is slow on the estimate or reaches a register beyond 40 µm; and the branches
 are balanced first by smaller buffers above the fine gates on early
 branches, then by pads of HB delay cells at the input of each gate or
 buffer, one tree level a round, from the root down (doc/plan.rst, Clocking
-and reset). The ECO keeps hold 8 ps above zero. The trials and the record
-of run16 are in runs/run16.rst, with the sixth review of the clock section
-in doc/design_review.rst (G1 to G11).
+and reset). The ECO keeps hold 8 ps above zero. The records of the tree are
+in runs/run16.rst, with the sixth review of the clock section in
+doc/design_review.rst (G1 to G11).
 
 The die is 165.240 x 110.160 µm (18,203 µm²) with a core of 158.760 x
 105.840 µm, set at RTL freeze from a 3:2 core and 56% starting
@@ -88,23 +99,29 @@ those eight.
 ## Closed and open
 
 Closed: specification, reference model, full-size RTL, testbench,
-coverage, mutants, constraints by mode, the flow from synthesis to GDS with
-scan, clock tree with its gates at their registers, leaf split by slew and
-reach, latency balance at the gates, ECO, port-skew stage and views. Each finding of the
+coverage, mutants, constraints by mode (with `scan_en` timed in shift
+mode), the flow from synthesis to GDS with scan, clock tree with its gates
+at their registers, leaf split by slew and reach, latency balance at the
+gates, ECO, port-skew stage and views in both modes. Each finding of the
 plan's reviews has its test or run (doc/design_review.rst), except where
 that table says "not done".
 
 Open:
 
+- The partial load reads 45.4% of full load with the testbench's default
+  activity between beats, over the 45% limit (44.7% with the lines held).
+  Each of the 66 data, user and last lines crosses four BUFx2 hold cells
+  and its input buffer before the input register, and zeroed lines switch
+  them about twice as often at half rate (runs/run17.rst). The aim of 43%
+  is not met either way.
 - The size steps of the balance are judged right after each swap, while
   the timer has dropped the buffer's estimated parasitics, so the root
   buffer went from BUFx12f to BUFx4f and the latest registers stand up to
   22 ps past the pads' target. Judging each step on a fresh estimate
   (trial gt10i, branch `gt10i`) kept them on target with the same power at
-  global route and is not in 1.2 (runs/run16.rst).
+  global route and is not in the flow (runs/run16.rst).
 - The register files' earliest clock pin is 0.3 ps ahead of the earliest
   flop at SS, and inside the flops' window at FF.
-- The partial-load share meets its limit (44.7%) but not the 43% aim.
 - The mutant scores are one above each bar. The eight survivors are the
   same in every run, and seven of them are proved equivalent by our own
   proofs (`make equiv`, runs/mutants.rst).
@@ -117,7 +134,7 @@ session of its own, since extraction drops the router's patches and a route
 after it ripped up every net. It repairs setup and hold by threshold swaps,
 which change no wire, and reads the routed SPEF again after each round.
 Where setup misses or hold is within 8 ps of a miss, judged with scan_en
-held as in each sign-off mode, it adds cells and routes the touched nets in
+at 0 and free as in the two sign-off modes, it adds cells and routes the touched nets in
 one incremental pass and passes near the markers. `flow/eco.sh` retries it
 when the router stops on a pin without an access point (DRT-1231), with
 that pin's net routed again. The port-skew stage then swaps clock buffers
@@ -126,7 +143,7 @@ changes no wire, until every port register is within 40 ps of the mean
 clock arrival (runs/run12.rst).
 
 The views for chip integration (GDS, the LEF abstract with its M9 supply
-pins, Liberty at SS, FF and TT, netlists with and without physical cells,
+pins, Liberty at SS, FF and TT in each mode, netlists with and without physical cells,
 SPEF by corner and one SDC per mode) are built by `make views` and read
 back by `make views-check`. doc/integration.rst gives the integration
 notes.
