@@ -157,7 +157,7 @@ KLayout, Python 3 with pytest, and the ASAP7 platform under `$FLOW_HOME`.
 `signoff` is the project's sign-off; only SIGNOFF PASS is signed off.
 `make ci` runs its function checks (ten cores) and the flow through
 global placement (four) side by side. A run of `.ci/run` from a fresh clone
-of 903ceee with an empty HOME passed in 891 s, beside two flow runs.
+of 0c622be with an empty HOME passed in 860 s.
 
 | Command | Does |
 |---|---|
