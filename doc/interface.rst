@@ -39,6 +39,13 @@ which TVALID and TREADY are both high. ``s_axis_tready`` never depends on
 ``m_axis_tready`` in the same cycle. Once ``m_axis_tvalid`` is high it stays
 high, with the same data, until the beat moves.
 
+``scan_en`` is 0 in function mode. The RTL has no scan chains: there
+``scan_out`` is 0 in every cycle, from the first edge and through reset,
+whatever ``scan_in`` does. The flow stitches the eight chains after
+placement, and in the layout netlist ``scan_out[i]`` is the output of the
+last flop of chain ``i``, with no defined value in function mode (Scan in
+the integration notes).
+
 Reset
 -----
 

@@ -28,6 +28,15 @@ model = ["models/fakeregfile_64x64.sv"]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.sv"]
 
+# The main bench also runs on the netlists, where the stitched chains drive
+# scan_out. This bench is for the RTL alone, which has no chains: it checks
+# that scan_out is 0 in every cycle while scan_in changes at random.
+[[extra_bench]]
+top = "scan_tie_tb"
+files = ["tests/scan_tie_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -122,6 +122,10 @@ Open:
   global route and is not in the flow (runs/run16.rst).
 - The register files' earliest clock pin is 0.3 ps ahead of the earliest
   flop at SS, and inside the flops' window at FF.
+- At a release the command judges coverage and mutants by the design's
+  own bench alone, which can't see the RTL's tied `scan_out`, so a fault
+  there shows in `make ci` and in runs without `--release`, not in the
+  release run itself.
 - The mutant scores are one above each bar. The eight survivors are the
   same in every run, and seven of them are proved equivalent by our own
   proofs (`make equiv`, runs/mutants.rst).
@@ -177,6 +181,14 @@ of 0c622be with an empty HOME passed in 860 s.
 | `make ci` | everything CI runs |
 | `make equiv`, `make equiv-selftest` | equivalence proofs of mutants that no port-level test reaches, and the copies they must refute |
 
+The sign-off configuration adds one bench of its own, `tests/scan_tie_tb.sv`,
+for the RTL alone: the RTL has no scan chains, and the bench checks that
+`scan_out` is 0 in every cycle, through two resets and random traffic,
+while `scan_in` changes at random. The main bench can't check this, since
+it also runs on the layout netlist, where the stitched chains drive
+`scan_out`. The command counts the added bench in coverage and mutants,
+so it runs in `make ci`, but not at a release.
+
 Each own script has a `-selftest` target that feeds it a bad input and
 expects it to fail. A stage runs again when the content of its inputs
 changes. On this machine at eight threads (`NUM_CORES=8`), the flow takes
@@ -195,7 +207,7 @@ committed files.
 |---|---|
 | `doc/` | the plan, the interface specification, integration notes, the review table |
 | `rtl/`, `models/` | the RTL and the SRAM simulation models |
-| `model/`, `tests/` | the reference model, the case generator and its cases |
+| `model/`, `tests/` | the reference model, the case generator and its cases, the RTL's scan-output bench |
 | `tb/` | the self-checking testbench |
 | `constraints/`, `flow/`, `flow.mk` | SDC by mode and the flow scripts |
 | `signoff/` | the sign-off configuration, locked limits and open items |
