@@ -18,6 +18,7 @@ first cases, 4 lanes        25 of 30      16 of 20
 strengthened, 3 lanes       26 of 30      16 of 20
 same cases, commit 94d2291  26 of 30      16 of 20
 same cases, commit 12df730  27 of 30      15 of 20
+scan-output bench, ad2faec  27 of 30      15 of 20
 ==========================  ============  ============
 
 The second row is ``signoff run --only lock,design,bench,mutants`` in a
@@ -56,6 +57,11 @@ the earlier runs were not kept, so we cannot say which draw moved between
 split may depend on how loaded the machine is. The margin is therefore not
 safe yet. Seven of the eight survivors are now shown equivalent by our own
 proofs, so no test can catch them.
+
+The fifth row is ``signoff run --only lock,design,bench,mutants -j 6`` on
+commit ad2faec, which adds the RTL's scan-output bench as an extra bench.
+The draw and its eight survivors are those of the fourth row; the added
+bench looks only at ``scan_out``, and no mutant of this draw lies on it.
 
 Proofs for the survivors
 ------------------------
