@@ -161,7 +161,7 @@ KLayout, Python 3 with pytest, and the ASAP7 platform under `$FLOW_HOME`.
 `signoff` is the project's sign-off; only SIGNOFF PASS is signed off.
 `make ci` runs its function checks (ten cores) and the flow through
 global placement (four) side by side. A run of `.ci/run` from a fresh clone
-of 0c622be with an empty HOME passed in 860 s.
+of c7eea91 with an empty HOME passed in 955 s, beside the flow's placement.
 
 | Command | Does |
 |---|---|
