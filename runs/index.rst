@@ -64,6 +64,7 @@ gt10h        2a4e2be  clock tree          -       -       -        -         -  
 gt10i        1c15d2c  global route        -5.60   -5.60   +10.04   0         -    9,945
 run16        903ceee  GDS, sign-off       +17.1   0       +7.9     0         0    9,849
 run17        834c64f  GDS, sign-off       +17.1   0       +7.9     0         0    9,849
+run19        c7eea91  GDS, sign-off       +17.1   0       +7.9     0         0    9,849
 ===========  =======  ==================  ======  ======  =======  ========  ===  ========
 
 run2, run5, run6 and run7 figures are the sign-off command's (extracted,
@@ -121,6 +122,8 @@ commit 6d23922 on its build folder passed (``run16.rst``). run17 is the
 release run of 1.3 from an empty build folder, with the flow of 834c64f and
 the views and checks of 7d7f50d; it gave run16's layout, and ``make power``
 missed the partial-load share with the testbench's default activity
-(``run17.rst``). Records: ``synthesis.rst`` (synth-n4 and the
+(``run17.rst``). run19 is the same design from an empty build folder with
+the RTL scan-output bench added to the configuration; the release run of
+the command passed and ran that bench on no netlist (``run19.rst``). Records: ``synthesis.rst`` (synth-n4 and the
 candidate count), ``early_constraints.rst`` (early-1),
 ``placement.rst`` (run1), ``mutants.rst``, ``gatesim.rst`` and ``clock_tree.rst`` (run2, run3).

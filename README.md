@@ -22,7 +22,10 @@ at 45.4% of full load with the testbench's default activity, against the
 The shift mode now times `scan_en` with its 3 ns budget at the 10 ns
 shift clock (setup +4.586 ns at SS, hold +9.2 ps at FF), and the shift-mode
 Liberty views carry its arcs. The layout is run16's, cell for cell, so the
-other figures equal release 1.2's. Releases 1.2 (903ceee, run16), 1.1
+other figures equal release 1.2's. run19 built c7eea91, which adds the RTL
+scan-output bench, from an empty build folder: the same cell count, wire length and slacks, `signoff run
+--release` ended `SIGNOFF PASS`, and `make power` missed the partial load
+at 45.4% as before (runs/run19.rst). Releases 1.2 (903ceee, run16), 1.1
 (4569aa6, run14) and 1.0 (2dc875e, run12) came before it.
 
 ## Targets and results
