@@ -164,7 +164,7 @@ KLayout, Python 3 with pytest, and the ASAP7 platform under `$FLOW_HOME`.
 `signoff` is the project's sign-off; only SIGNOFF PASS is signed off.
 `make ci` runs its function checks (ten cores) and the flow through
 global placement (four) side by side. A run of `.ci/run` from a fresh clone
-of c7eea91 with an empty HOME passed in 955 s, beside the flow's placement.
+of 5df0a1e with an empty HOME passed in 1,260 s.
 
 | Command | Does |
 |---|---|
